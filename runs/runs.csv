@@ -23,3 +23,5 @@ top_cts_1,rdu_top,cts,-201.8,-12590.3,-629.0,,,4537,30147,rclk and wclk hung on 
 top_cts_2,rdu_top,cts,-199.8,-12332.2,-388.5,,,4289,26795,wclk kept on the tree; tiles on own leaves; clk sinks 397 to 1179 ps at SS; 40 slew violations
 top_cts_3,rdu_top,cts,-184.2,-11987.4,-388.5,,,4290,26789,repair_design after the tree; 27 register clock pins at 437 ps slew
 top_cts_3,rdu_top,global_route,-193.5,-12644.7,-384.2,0,,4290,26789,no overflow after 10 extra iterations; no repair on route parasitics; detailed route not started
+top_cts_4,rdu_top,cts,3.5,0.0,-92.2,,,4217,26432,own tile H-tree and latency balance; rclk behind a buffer each; scan links start at the tile pin
+top_cts_4,rdu_top,global_route,-11.1,-16.2,-121.6,0,,,,repair on global-route parasitics; 27 slot control clock pins and 2 tile tree inputs over 320 ps slew

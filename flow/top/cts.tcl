@@ -15,79 +15,196 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 estimate_parasitics -placement
 
-# Plane store read clocks off the tree
-# The tree builder puts the macros on the tiles' macro tree, which clocks them
-# well before the registers that they feed. Their rclk pins are taken off
-# here and hung on the register tree once it is built. The wclk pins stay on
-# the tree, because the fabric registers sit in the north-west corner and a
-# leaf of theirs reached the far macros only through 300 um of bare wire
-# (1.4 ns at SS).
 set block [ord::get_db_block]
-set macro_clock_pins {}
+set clock_port_net [[$block findBTerm clk] getNet]
+
+proc place_clock_buffer {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# Tiles off the register tree
+# The builder would put the tiles on one tree with the plane store macros and
+# delay the top's registers behind them. They get a tree of their own below.
+set tile_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rdu_tile"} {
+    set iterm [$inst findITerm clk]
+    lappend tile_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# Plane store read clocks behind a buffer each
+# A buffer in front of each rclk makes it a register-like sink of the
+# register tree, so that each macro is clocked with the registers that feed
+# it and that it feeds. The wclk pins stay on the fab_clk tree.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
   }
+  regexp {g_ram\\?\[(\d+)\\?\]} [$inst getName] -> index
   set iterm [$inst findITerm rclk]
-  lappend macro_clock_pins $iterm
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set x [expr {$x < $macro_buffer_west_limit ? $x + $macro_buffer_offset : $x - $macro_buffer_offset}]
+  set buffer [place_clock_buffer rclk_buffer_$index $rclk_buffer [expr {$x}] [expr {$y - $macro_buffer_offset}]]
   $iterm disconnect
+  $iterm connect [$block findNet rclk_buffer_$index]
+  [$buffer findITerm A] connect $net
 }
+detailed_placement
 
-# Clock trees
-# The tiles stay on the tree as sinks, and the builder counts each tile's own
-# insertion delay from the clock tree path arcs of its timing view.
+# Register and macro trees
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
-  -macro_clustering_size $tile_cluster_size -macro_clustering_max_diameter $tile_cluster_diameter \
-  -balance_levels -repair_clock_nets
+  -repair_clock_nets
 
-# Plane store read clocks onto the register tree
-# Each rclk joins the nearest leaf net that only buffers lead to from the clk
-# port, so that a macro is clocked with the free-running registers around it.
-# A leaf behind a clock gate would stop the macro's clock with the gate. Any
-# buffer counts, since the repair of long clock nets picks its own.
-proc ungated_root {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return [$net getName]
+# Tile tree
+# An H-tree from the clk port to the sixteen tile clock pins, which sit at
+# the middle of each tile's north edge. Its buffers stand in the channels
+# between tile columns, since the channels between tile rows hold no rows:
+# the trunk runs down the middle channel to the array's centre, one branch
+# goes to each outer channel, splits there for the north and south halves
+# and again for each tile row, and each last buffer drives the pins of the
+# two tiles on either side of its channel, 48.6 um away each.
+set tile_columns {}
+set tile_rows {}
+foreach iterm $tile_clock_pins {
+  set inst [$iterm getInst]
+  regexp {u_tile_r(\d)c(\d)$} [$inst getName] -> row column
+  set box [$inst getBBox]
+  dict set tile_columns $column [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  lassign [$iterm getAvgXY] found x y
+  dict set tile_rows $row [ord::dbu_to_microns $y]
 }
+proc channel_x {tile_columns west} {
+  set left [lindex [dict get $tile_columns $west] 1]
+  set right [lindex [dict get $tile_columns [expr {$west + 1}]] 0]
+  return [expr {($left + $right) / 2.0}]
+}
+set middle_x [channel_x $tile_columns 1]
+set west_x [channel_x $tile_columns 0]
+set east_x [channel_x $tile_columns 2]
+set row_y [lmap row {0 1 2 3} {dict get $tile_rows $row}]
+set north_y [expr {([lindex $row_y 0] + [lindex $row_y 1]) / 2.0}]
+set south_y [expr {([lindex $row_y 2] + [lindex $row_y 3]) / 2.0}]
+set centre_y [expr {($north_y + $south_y) / 2.0}]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_y [ord::dbu_to_microns [$port_box yMin]]
 
-set leaf_nets {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {[dict exists $leaf_nets [$net getName]] || [ungated_root $net] ne "clk"} {
-    continue
+set tile_tree [list \
+  root [list $middle_x [expr {$port_y - $tile_tree_root_offset}]] port \
+  trunk [list $middle_x [expr {($port_y + $centre_y) / 2.0}]] root \
+  centre [list $middle_x $centre_y] trunk \
+  west [list $west_x $centre_y] centre \
+  east [list $east_x $centre_y] centre]
+foreach side {west east} {
+  set x [set ${side}_x]
+  lappend tile_tree ${side}_north [list $x $north_y] $side ${side}_south [list $x $south_y] $side
+  foreach row {0 1 2 3} {
+    lappend tile_tree ${side}_row$row [list $x [lindex $row_y $row]] ${side}_[expr {$row < 2 ? "north" : "south"}]
   }
-  lassign [[$net getFirstOutput] getAvgXY] found x y
-  dict set leaf_nets [$net getName] [list $net $x $y]
 }
-foreach iterm $macro_clock_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best NULL
-  set best_distance inf
-  foreach leaf [dict values $leaf_nets] {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+foreach {node location parent} $tile_tree {
+  set buffer [place_clock_buffer tile_clock_$node $tile_tree_buffer {*}$location]
+  if {$parent eq "port"} {
+    [$buffer findITerm A] connect $clock_port_net
+  } else {
+    [$buffer findITerm A] connect [$block findNet tile_clock_$parent]
   }
-  if {$best eq "NULL"} {
-    error "no free-running leaf net of clk for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+}
+foreach iterm $tile_clock_pins {
+  regexp {u_tile_r(\d)c(\d)$} [[$iterm getInst] getName] -> row column
+  set side [expr {$column < 2 ? "west" : "east"}]
+  $iterm connect [$block findNet tile_clock_${side}_row$row]
 }
 detailed_placement
+
+# Latency balance between the tiles and the top's registers
+# The tiles' registers are clocked at the tile pin's arrival plus the tile's
+# own insertion delay, taken from its timing view as the middle of its
+# earliest and latest clock tree paths. Whichever side is early gets a chain
+# of delay buffers at its root, one for every 17 ps or so at SS.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    set sum [expr {$sum + [$path arrival]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no clock arrival at [llength $pins] pins"
+  }
+  return [expr {$sum / $count * 1e12}]
+}
+proc tile_insertion_delay {liberty} {
+  set stream [open $liberty]
+  set text [read $stream]
+  close $stream
+  foreach type {min max} {
+    if {![regexp "timing_type : ${type}_clock_tree_path;.*?cell_rise.*?values\\(\"(\[0-9.\]+)\"" $text -> $type]} {
+      error "$liberty has no ${type}_clock_tree_path"
+    }
+  }
+  return [expr {($min + $max) / 2.0}]
+}
+
+set register_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "rdu_tile"} {
+    lappend register_pins $pin
+  }
+}
+set register_arrival [mean_arrival $register_pins]
+set tile_pin_arrival [mean_arrival [get_pins u_tile_*/clk]]
+set tile_insertion [tile_insertion_delay $::env(TILE_VIEW_DIR)/rdu_tile_SS.lib]
+set imbalance [expr {$tile_pin_arrival + $tile_insertion - $register_arrival}]
+set delay_buffers [expr {round(abs($imbalance) / $delay_buffer_step)}]
+puts [format "balance: registers %.1f ps, tile pins %.1f ps + tile insertion %.1f ps, %d delay buffers on the %s side" \
+  $register_arrival $tile_pin_arrival $tile_insertion $delay_buffers [expr {$imbalance > 0 ? "register" : "tile"}]]
+
+set delayed_loads {}
+foreach iterm [$clock_port_net getITerms] {
+  set on_tile_tree [expr {[[$iterm getInst] getName] eq "tile_clock_root"}]
+  if {$on_tile_tree == ($imbalance < 0)} {
+    lappend delayed_loads $iterm
+  }
+}
+set port_x [ord::dbu_to_microns [$port_box xMin]]
+set chain_net $clock_port_net
+for {set i 0} {$i < $delay_buffers} {incr i} {
+  set buffer [place_clock_buffer clock_balance_$i $delay_buffer $port_x [expr {$port_y - $tile_tree_root_offset - $i}]]
+  [$buffer findITerm A] connect $chain_net
+  set chain_net [$block findNet clock_balance_$i]
+}
+foreach iterm $delayed_loads {
+  $iterm disconnect
+  $iterm connect $chain_net
+}
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+puts [format "balanced: registers %.1f ps, tile pins %.1f ps" [mean_arrival $register_pins] [mean_arrival [get_pins u_tile_*/clk]]]
 
 # Port budgets against the built trees
 # The SDC measures the registers' mean clock arrival only once this is set, so

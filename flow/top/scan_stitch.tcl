@@ -103,6 +103,41 @@ proc strips_from_west {flops count} {
   return $strips
 }
 
+# Buffers between a tile's scan output and the top's scan_out port
+# Timing-driven global placement buffers the net from a tile's chain end to
+# its port at the north edge before the chains are stitched. Those buffers are
+# removed, so that the chain leaves the tile straight for the nearest top flop
+# and not by way of the north edge.
+proc remove_port_buffers {block tile_net} {
+  set net $tile_net
+  set buffers {}
+  while {[llength [$net getBTerms]] == 0} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      error "net [$net getName] from a tile's scan output reaches no port through buffers"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    lappend buffers $buffer
+    set net [[$buffer findITerm Y] getNet]
+  }
+  if {$net eq $tile_net} {
+    return
+  }
+  set port [lindex [$net getBTerms] 0]
+  $port disconnect
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  $port connect $tile_net
+}
+
 # Connect flops in order from a start net to a scan_out port.
 proc stitch_segment {block start_net flops scan_out} {
   set previous $start_net
@@ -166,7 +201,8 @@ proc stitch_top_scan_chains {block band_height chain_file} {
     set column [expr {$chain / 4}]
     set k [expr {$chain % 4}]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set tile_net [$scan_out getNet]
+    set tile_net [[[$block findInst u_tile_r3c$column] findITerm "scan_out\[$k\]"] getNet]
+    remove_port_buffers $block $tile_net
     $scan_out disconnect
     $tile_net rename "u_tile_r3c${column}_scan_out_$k"
     set flops [order_by_bands $block [lindex $strips $chain] $band_height north]

@@ -36,10 +36,20 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16
 set clock_cluster_diameter 30
 set clock_buffer_distance 40
-# Each tile gets a leaf buffer of its own. Clustered three to a BUFx8, the
-# tiles' clock pins saw 240 ps of slew at SS.
-set tile_cluster_size 4
-set tile_cluster_diameter 20
+# Plane store read clocks, each behind a buffer 3 um from its pin
+set rclk_buffer BUFx4_ASAP7_75t_L
+set macro_buffer_offset 3.0
+set macro_buffer_west_limit 40.0
+
+# Tile tree and latency balance
+# The branches from the centre detour through a channel between tile rows
+# (about 190 um), and BUFx12f left 354 ps of slew at their ends with
+# global-route parasitics, so the tile tree uses BUFx24 throughout. A BUFx12f
+# in a chain adds about 17 ps at SS.
+set tile_tree_buffer BUFx24_ASAP7_75t_L
+set tile_tree_root_offset 8.0
+set delay_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer_step 17.0
 
 # Timing repair after the tree
 set setup_margin 5

@@ -31,4 +31,4 @@ endef
 
 FORCE:
 
-include flow/tile.mk flow/top.mk flow/ci.mk flow/checks.mk
+include flow/tile.mk flow/top.mk flow/ci.mk flow/checks.mk flow/signoff.mk

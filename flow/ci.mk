@@ -8,8 +8,8 @@ CI_OUT := $(BUILD)/signoff
 ci: ci-function ci-tile top-synth ci-early tile-check tile-check-bad check-reset-sync check-reset-sync-bad
 
 ci-function:
-	signoff run signoff/rdu_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/ci_tile_function
-	signoff run signoff/rdu_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/ci_top_function
+	signoff run signoff/rdu_tile.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci_tile_function
+	signoff run signoff/rdu_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci_top_function
 
 ci-early: ci-tile top-synth
 	signoff run signoff/rdu_tile.toml -j $(THREADS) --early $(BUILD)/rdu_tile/3_place.odb --out $(CI_OUT)/ci_tile_early

@@ -20,7 +20,7 @@ PICTURE_LAYERS = [("M2", 20, 0x3060ff), ("M3", 30, 0x20b040), ("M4", 40, 0xe0800
                   ("M5", 50, 0xc000c0), ("M6", 60, 0xa0a0a0), ("die", 235, 0x000000)]
 
 
-def stream(def_file, top_name, out_file):
+def stream(def_file, top_name, out_file, extra_lefs=(), extra_gds=(), black_boxes=()):
     technology = db.Technology()
     technology.load(platform_path("KLayout", "asap7.lyt"))
     options = technology.load_layout_options
@@ -30,7 +30,7 @@ def stream(def_file, top_name, out_file):
     # are given instead.
     lefdef = options.lefdef_config
     lefdef.lef_files = [platform_path("lef", "asap7_tech_1x_201209.lef")] + \
-        [platform_path("lef", name) for name in CELL_LEFS]
+        [platform_path("lef", name) for name in CELL_LEFS] + [os.path.abspath(name) for name in extra_lefs]
     options.lefdef_config = lefdef
 
     layout = db.Layout()
@@ -45,6 +45,8 @@ def stream(def_file, top_name, out_file):
             cell.clear()
     for name in CELL_GDS:
         layout.read(platform_path("gds", name))
+    for name in extra_gds:
+        layout.read(name)
 
     merged = db.Layout()
     merged.dbu = layout.dbu
@@ -52,7 +54,9 @@ def stream(def_file, top_name, out_file):
 
     errors = 0
     for cell in merged.each_cell():
-        if cell.is_empty():
+        if cell.is_empty() and cell.name in black_boxes:
+            print("black box %s" % cell.name)
+        elif cell.is_empty():
             print("ERROR cell %s has no layout" % cell.name)
             errors += 1
         elif cell.name != top_name and cell.parent_cells() == 0:
@@ -97,9 +101,13 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--image")
     parser.add_argument("--size", type=int, default=1600)
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a macro or hardened block")
+    parser.add_argument("--gds", action="append", default=[], help="layout of a hardened block")
+    parser.add_argument("--black-box", action="append", default=[], help="macro left without layout")
     arguments = parser.parse_args()
 
-    layout = stream(arguments.def_file, arguments.top, arguments.out)
+    layout = stream(arguments.def_file, arguments.top, arguments.out, arguments.lef, arguments.gds,
+                    arguments.black_box)
     if arguments.image:
         picture(layout, arguments.top, arguments.image, arguments.size)
 

@@ -10,11 +10,13 @@ TOP_PERIOD_PS := 943
 TOP_SDC := constraints/rdu_top.func.sdc
 TOP_OPENROAD = $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
 
-# Tile views, written from the tile's database with its clock tree once that
-# exists, else from its placed one. From a built tree the views carry the
-# tile's insertion delay, which the top's tree must balance.
-TILE_VIEW_DB ?= $(firstword $(wildcard $(BUILD)/rdu_tile/4_cts.odb) $(BUILD)/rdu_tile/3_place.odb)
+# Tile views, written from the routed tile with its extracted parasitics once
+# that exists, else from its clock tree or placed database. From a built tree
+# the views carry the tile's insertion delay, which the top's tree must
+# balance. make signoff names the routed tile.
+TILE_VIEW_DB ?= $(firstword $(wildcard $(BUILD)/rdu_tile/6_final.odb $(BUILD)/rdu_tile/4_cts.odb) $(BUILD)/rdu_tile/3_place.odb)
 TILE_VIEW_CLOCK_TREE ?= $(if $(findstring 3_place,$(TILE_VIEW_DB)),0,1)
+TILE_VIEW_SPEF ?= $(if $(findstring 6_final,$(TILE_VIEW_DB)),$(BUILD)/rdu_tile/6_final.spef)
 TILE_VIEW_SDC ?= constraints/rdu_tile.func.sdc
 TILE_LEF := $(TOP_VIEWS)/rdu_tile.lef
 TILE_LIBERTY := $(TOP_VIEWS)/rdu_tile_SS.lib
@@ -33,7 +35,7 @@ top-picture: $(TOP_REPORTS)/top_place.png
 # One session a corner. The typical view serves power, the slow and fast ones
 # timing. The Verilog stub lets synthesis of the top read the tile as the
 # black box that its Liberty describes.
-TILE_VIEW_INPUTS := $(TILE_VIEW_DB) $(TILE_VIEW_SDC) flow/views.tcl $(PLATFORM_TCL)
+TILE_VIEW_INPUTS := $(TILE_VIEW_DB) $(TILE_VIEW_SPEF) $(TILE_VIEW_SDC) flow/views.tcl $(PLATFORM_TCL)
 
 $(TOP_STAMPS)/tile_views: $(TILE_VIEW_INPUTS) FORCE
 	$(call stamp,$(TILE_VIEW_INPUTS),$(TILE_VIEW_CLOCK_TREE))
@@ -42,7 +44,7 @@ $(TILE_LIBERTY): $(TOP_STAMPS)/tile_views
 	@mkdir -p $(TOP_LOGS)
 	for corner in SS TT FF; do \
 	  VIEW_DESIGN=rdu_tile VIEW_CORNER=$$corner VIEW_DB=$(TILE_VIEW_DB) VIEW_SDC=$(TILE_VIEW_SDC) VIEW_DIR=$(TOP_VIEWS) \
-	  VIEW_CLOCK_TREE=$(TILE_VIEW_CLOCK_TREE) \
+	  VIEW_CLOCK_TREE=$(TILE_VIEW_CLOCK_TREE) $(if $(TILE_VIEW_SPEF),VIEW_SPEF=$(TILE_VIEW_SPEF)) \
 	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit -log $(TOP_LOGS)/tile_views_$$corner.log flow/views.tcl || exit 1; \
 	done
 	$(YOSYS) -q -p "read_liberty -lib $(TILE_LIBERTY); write_verilog -blackboxes $(TILE_STUB)"
@@ -125,3 +127,41 @@ $(TOP_STAMPS)/groute: $(TOP_GROUTE_INPUTS) FORCE
 $(TOP_DIR)/5_1_grt.odb: $(TOP_STAMPS)/groute
 	QT_QPA_PLATFORM=offscreen TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TILE_VIEW_DIR=$(TOP_VIEWS) \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/5_1_grt.log flow/top/route.tcl
+
+# Detailed route, fill and GDS
+.PHONY: top-route top-final top-gds
+
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
+
+TOP_ROUTE_INPUTS := $(TOP_DIR)/5_1_grt.odb $(TOP_SDC) $(PLATFORM_TCL) flow/top/settings.tcl flow/top/detail_route.tcl
+
+$(TOP_STAMPS)/route: $(TOP_ROUTE_INPUTS) FORCE
+	$(call stamp,$(TOP_ROUTE_INPUTS),)
+
+$(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/route
+	TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TILE_VIEW_DIR=$(TOP_VIEWS) \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/5_route.log flow/top/detail_route.tcl
+
+TOP_FINAL_INPUTS := $(TOP_DIR)/5_route.odb $(TOP_SDC) $(PLATFORM_TCL) flow/top/settings.tcl flow/top/finish.tcl
+
+$(TOP_STAMPS)/final: $(TOP_FINAL_INPUTS) FORCE
+	$(call stamp,$(TOP_FINAL_INPUTS),)
+
+$(TOP_DIR)/6_final.odb: $(TOP_STAMPS)/final
+	TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TILE_VIEW_DIR=$(TOP_VIEWS) \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/6_final.log flow/top/finish.tcl
+
+# The tiles are streamed from their own GDS. The plane store macros have no
+# layout in the kit and stay black boxes, as sign-off reads them.
+TOP_GDS_INPUTS := $(TOP_DIR)/6_final.odb $(BUILD)/rdu_tile/6_final.gds $(TILE_LEF) flow/gds.py
+
+$(TOP_STAMPS)/gds: $(TOP_GDS_INPUTS) FORCE
+	$(call stamp,$(TOP_GDS_INPUTS),)
+
+$(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/gds
+	$(PYTHON_EXE) flow/gds.py --def $(TOP_DIR)/6_final.def --top rdu_top --out $@ \
+	  --lef $(TILE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --gds $(BUILD)/rdu_tile/6_final.gds --black-box fakeregfile_128x64 \
+	  --image $(TOP_REPORTS)/top_route.png | tee $(TOP_LOGS)/6_gds.log; exit $${PIPESTATUS[0]}

@@ -22,6 +22,22 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/5_1_grt_before_repair.txt
+report_worst_slack -min -digits 1 >> $reports/5_1_grt_before_repair.txt
+
+# Repair on global-route parasitics
+# scan_en is freed for hold repair, as after the tree.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use_cells
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt -allow_congestion
+estimate_parasitics -global_routing
 
 # Reports
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_setup_paths.txt

@@ -1816,11 +1816,21 @@ module rdu_tb;
     for (int b = 0; b < 4; b++) error_bit[b] = new();
     dropped_bit = new();
 
+    // The design's own assertions hold only once each reset has acted. Gate
+    // simulation starts from random register values, so they are switched on
+    // four fab_clk cycles after both resets have first been released.
+    $assertoff;
+
     fork
       forever #(clk_period / 2) clk = ~clk;
       begin
         #(fab_phase);
         forever #(FAB_PERIOD / 2) fab_clk = ~fab_clk;
+      end
+      begin
+        wait (rst_n && fab_rst_n);
+        repeat (4) @(posedge fab_clk);
+        $asserton;
       end
       begin
         #(watchdog_ns);

@@ -197,6 +197,29 @@ two-flop synchronizer. The plane store itself is the data crossing: the fabric
 writes only a buffer that the compute side does not read until the handshake has
 passed it over.
 
+Clock trees
+~~~~~~~~~~~
+
+Inside the tile the tree builder makes one tree from the ``clk`` pin, with a
+buffer at least every 20 um, so that no first-level net spans the tile. The
+tile's registers then sit 247 to 344 ps after its pin at SS, and its timing view
+carries that insertion delay as its clock tree paths.
+
+At the top, the tiles' registers and the top's own must be clocked together,
+so each tile pin has to be clocked about 295 ps (the middle of the tile's
+insertion delay) ahead of the top's registers. The tiles get an H-tree of their
+own from the ``clk`` pin: a trunk down the channel between tile columns 1 and 2,
+one branch to each of the other two column channels, a split there for the
+north and south halves and again for each tile row, and a last buffer that
+drives the two tiles on either side of its channel. Every buffer stands in a
+channel between tile columns, because the channels between tile rows are
+covered by the tiles' halos. The top's registers, clock gates and the plane
+store read clocks (each behind a buffer of its own) get the tree builder's
+tree. The flow then compares the registers' mean arrival with the tile pins'
+arrival plus the tile's insertion delay, and puts a chain of delay buffers at
+the root of the earlier side. The write clocks of the plane store stay on the
+``fab_clk`` tree with the fabric registers.
+
 Floorplan
 ---------
 

@@ -25,3 +25,4 @@ top_cts_3,rdu_top,cts,-184.2,-11987.4,-388.5,,,4290,26789,repair_design after th
 top_cts_3,rdu_top,global_route,-193.5,-12644.7,-384.2,0,,4290,26789,no overflow after 10 extra iterations; no repair on route parasitics; detailed route not started
 top_cts_4,rdu_top,cts,3.5,0.0,-92.2,,,4217,26432,own tile H-tree and latency balance; rclk behind a buffer each; scan links start at the tile pin
 top_cts_4,rdu_top,global_route,-11.1,-16.2,-121.6,0,,,,repair on global-route parasitics; 27 slot control clock pins and 2 tile tree inputs over 320 ps slew
+tile_route_2,rdu_tile,final,22.2,0.0,-0.4,0,0,4235,26344,detailed route in 4 iterations; 56% utilization; GDS streamed without error

@@ -8,6 +8,9 @@ YOSYS ?= yosys
 BUILD := build
 PLATFORM_TCL := flow/platform.tcl
 
+# The tile as handed off: routed, with its timing ECO
+TILE_FINAL := $(BUILD)/rdu_tile/7_eco
+
 export THREADS FLOW_HOME PYTHON_EXE
 
 .DELETE_ON_ERROR:
@@ -31,4 +34,4 @@ endef
 
 FORCE:
 
-include flow/tile.mk flow/top.mk flow/ci.mk flow/checks.mk flow/signoff.mk
+include flow/tile.mk flow/top.mk flow/ci.mk flow/checks.mk flow/flat.mk flow/scan.mk flow/power.mk flow/signoff.mk

@@ -7,10 +7,10 @@ SIGNOFF_TILE := $(BUILD)/rdu_tile
 SIGNOFF_TOP := $(BUILD)/rdu_top
 
 # The own checks read the final databases and netlists
-FINAL_CHECKS := GATING_TILE=$(SIGNOFF_TILE)/6_final.v GATING_TOP=$(SIGNOFF_TOP)/6_final.v \
-  SLVT_TILE=$(SIGNOFF_TILE)/6_final.odb SLVT_TOP=$(SIGNOFF_TOP)/6_final.odb \
-  UTILIZATION_STAGE=route UTILIZATION_TILE=$(SIGNOFF_TILE)/6_final.odb UTILIZATION_TOP=$(SIGNOFF_TOP)/6_final.odb \
-  SCAN_TILE_DB=$(SIGNOFF_TILE)/6_final.odb
+FINAL_CHECKS := GATING_TILE=$(TILE_FINAL).v GATING_TOP=$(SIGNOFF_TOP)/6_final.v \
+  SLVT_TILE=$(TILE_FINAL).odb SLVT_TOP=$(SIGNOFF_TOP)/6_final.odb \
+  UTILIZATION_STAGE=route UTILIZATION_TILE=$(TILE_FINAL).odb UTILIZATION_TOP=$(SIGNOFF_TOP)/6_final.odb \
+  SCAN_TILE_DB=$(TILE_FINAL).odb SCAN_TOP_DB=$(SIGNOFF_TOP)/6_final.odb SCAN_TOP_TILE_DB=$(TILE_FINAL).odb
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
@@ -22,12 +22,12 @@ signoff:
 	exit $$status
 
 signoff-tile:
-	$(MAKE) tile-gds
+	$(MAKE) tile-eco-gds
 	signoff run signoff/rdu_tile.toml -j $(THREADS)
 
 # The top's tile views come from the routed tile
 signoff-top:
-	$(MAKE) TILE_VIEW_DB=$(SIGNOFF_TILE)/6_final.odb top-gds
+	$(MAKE) TILE_VIEW_DB=$(TILE_FINAL).odb top-gds
 	signoff run signoff/rdu_top.toml -j $(THREADS)
 
 signoff-checks:

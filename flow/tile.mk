@@ -135,3 +135,26 @@ tile-gds-bad: $(TILE_DIR)/6_final.odb
 	grep -q '^ERROR cell TAPCELL_ASAP7_75t_NONE has no layout$$' $(TILE_REPORTS)/gds_bad.txt
 	grep -q ', errors 1$$' $(TILE_REPORTS)/gds_bad.txt
 	@echo "the GDS stream fails on a cell without a layout, as it must"
+
+# Timing ECO on the routed database and its GDS
+.PHONY: tile-eco tile-eco-gds
+
+tile-eco: $(TILE_DIR)/7_eco.odb
+tile-eco-gds: $(TILE_DIR)/7_eco.gds
+
+TILE_ECO_INPUTS := $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef $(TILE_SDC) $(PLATFORM_TCL) flow/tile/settings.tcl flow/tile/eco.tcl
+
+$(TILE_STAMPS)/eco: $(TILE_ECO_INPUTS) FORCE
+	$(call stamp,$(TILE_ECO_INPUTS),)
+
+$(TILE_DIR)/7_eco.odb: $(TILE_STAMPS)/eco
+	TILE_DIR=$(TILE_DIR) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) -log $(TILE_LOGS)/7_eco.log flow/tile/eco.tcl
+
+TILE_ECO_GDS_INPUTS := $(TILE_DIR)/7_eco.odb flow/gds.py
+
+$(TILE_STAMPS)/eco_gds: $(TILE_ECO_GDS_INPUTS) FORCE
+	$(call stamp,$(TILE_ECO_GDS_INPUTS),)
+
+$(TILE_DIR)/7_eco.gds: $(TILE_STAMPS)/eco_gds
+	$(PYTHON_EXE) flow/gds.py --def $(TILE_DIR)/7_eco.def --top rdu_tile --out $@ \
+	  --image $(TILE_REPORTS)/tile_eco.png | tee $(TILE_LOGS)/7_eco_gds.log; exit $${PIPESTATUS[0]}

@@ -10,13 +10,13 @@ TOP_PERIOD_PS := 943
 TOP_SDC := constraints/rdu_top.func.sdc
 TOP_OPENROAD = $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
 
-# Tile views, written from the routed tile with its extracted parasitics once
-# that exists, else from its clock tree or placed database. From a built tree
-# the views carry the tile's insertion delay, which the top's tree must
-# balance. make signoff names the routed tile.
-TILE_VIEW_DB ?= $(firstword $(wildcard $(BUILD)/rdu_tile/6_final.odb $(BUILD)/rdu_tile/4_cts.odb) $(BUILD)/rdu_tile/3_place.odb)
+# Tile views, written from the tile as handed off, with its extracted
+# parasitics, once that exists, else from its clock tree or placed database.
+# From a built tree the views carry the tile's insertion delay, which the top's
+# tree must balance. make signoff names the handed-off tile.
+TILE_VIEW_DB ?= $(firstword $(wildcard $(TILE_FINAL).odb $(BUILD)/rdu_tile/4_cts.odb) $(BUILD)/rdu_tile/3_place.odb)
 TILE_VIEW_CLOCK_TREE ?= $(if $(findstring 3_place,$(TILE_VIEW_DB)),0,1)
-TILE_VIEW_SPEF ?= $(if $(findstring 6_final,$(TILE_VIEW_DB)),$(BUILD)/rdu_tile/6_final.spef)
+TILE_VIEW_SPEF ?= $(if $(findstring $(TILE_FINAL),$(TILE_VIEW_DB)),$(TILE_FINAL).spef)
 TILE_VIEW_SDC ?= constraints/rdu_tile.func.sdc
 TILE_LEF := $(TOP_VIEWS)/rdu_tile.lef
 TILE_LIBERTY := $(TOP_VIEWS)/rdu_tile_SS.lib
@@ -155,7 +155,7 @@ $(TOP_DIR)/6_final.odb: $(TOP_STAMPS)/final
 
 # The tiles are streamed from their own GDS. The plane store macros have no
 # layout in the kit and stay black boxes, as sign-off reads them.
-TOP_GDS_INPUTS := $(TOP_DIR)/6_final.odb $(BUILD)/rdu_tile/6_final.gds $(TILE_LEF) flow/gds.py
+TOP_GDS_INPUTS := $(TOP_DIR)/6_final.odb $(TILE_FINAL).gds $(TILE_LEF) flow/gds.py
 
 $(TOP_STAMPS)/gds: $(TOP_GDS_INPUTS) FORCE
 	$(call stamp,$(TOP_GDS_INPUTS),)
@@ -163,5 +163,5 @@ $(TOP_STAMPS)/gds: $(TOP_GDS_INPUTS) FORCE
 $(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/gds
 	$(PYTHON_EXE) flow/gds.py --def $(TOP_DIR)/6_final.def --top rdu_top --out $@ \
 	  --lef $(TILE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-	  --gds $(BUILD)/rdu_tile/6_final.gds --black-box fakeregfile_128x64 \
+	  --gds $(TILE_FINAL).gds --black-box fakeregfile_128x64 \
 	  --image $(TOP_REPORTS)/top_route.png | tee $(TOP_LOGS)/6_gds.log; exit $${PIPESTATUS[0]}

@@ -341,3 +341,12 @@ are stitched into top chain 4C + k, which also takes the top's own compute flops
 Chains 16 and 17 hold the fabric domain's flops. Reset synchronizers stay out of
 the chains, and no chain ends on a synchronizer's first stage. The clock gates'
 test enable is ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen at its state of commit ``68e48bd``, which the first full
+pass to GDS at both levels was built from; ``rtl/`` has not changed since.
+Coverage at both levels runs in CI from the freeze on. A later change to the
+RTL needs a reason from a report, a review finding or a failing test, and is
+recorded with that reason in ``runs/``.

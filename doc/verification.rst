@@ -62,7 +62,15 @@ Runs
 
 The nine runs take about 27 s of simulation together. In commit ``27b17c6``
 ``signoff run --only lock,design,bench`` passed at both levels, and every run
-ended in BENCH PASS. ``tb/pending`` lists no miss.
+ended in BENCH PASS. Open items of every kind, the bench's included, are
+listed in ``signoff/pending``; it names no miss of the bench.
+
+The design's own assertions (handshake, tag and bus invariants in the RTL)
+hold only once reset has acted. Gate simulation starts every register from a
+random value, so the bench keeps them off with ``$assertoff`` until four
+``fab_clk`` cycles after both resets are first released. With that, sign-off's
+gate simulation passed all 18 runs on the routed tile (9 on the synthesized and
+9 on the final netlist, each from three random starts and from all ones).
 
 Mutants
 -------
@@ -88,11 +96,11 @@ can show it.
        becomes enabled only at a line start, which loads it, so the stale value
        is never used. The enable saves power only.
 
-Sign-off's coverage check, run once outside CI on commit ``e9ec285``, gave
-99.5% of lines (411 of 413) and 99.3% of branches (145 of 146). What is left is
-the clearing of a stale AHB address phase at power-up in ``rdu_ahb_regs``,
-which only a start from unknown register values reaches. Coverage joins CI at
-RTL freeze.
+Sign-off's coverage check runs in CI at both levels. The tile's RTL is
+covered in full (46 of 46 lines, 10 of 10 branches), the top's to 99.5% of
+lines (411 of 413) and 99.3% of branches (145 of 146). What is left is the
+clearing of a stale AHB address phase at power-up in ``rdu_ahb_regs``, which
+only a start from unknown register values reaches.
 
 The project's own checks
 ------------------------
@@ -108,5 +116,51 @@ its bad input: the clock-gated share of flops over both levels, the SLVT share
 of cells, the tile's utilization and the channel widths, a four-state reset
 simulation of the RTL in Icarus (no control output unknown after reset), and a
 scan shift simulation through the four chains of the placed tile. They read
-what is in the build and build nothing. Not run yet: gate-level simulation,
-the top's scan chains (not stitched yet), flat timing and the power ratios.
+what is in the build and build nothing.
+
+Four more read both levels' final databases, and ``make signoff`` runs them
+after sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Bad input that it fails on
+   * - ``flat-timing``
+     - The top's final netlist with all sixteen tiles as netlists, each with
+       its own SPEF (``read_spef -path``), timed in ``sta`` at SS (setup) and
+       FF (hold) in the functional mode. Fails on negative slack or any net
+       that is not fully annotated. Paths are split into those inside a tile,
+       inside the top and across a tile edge.
+     - A 643 ps clock (setup alone fails), and one tile left out of the
+       parasitics (annotation fails).
+   * - ``clock-tree-figures``
+     - Minimum, mean and maximum clock arrival and skew at the registers of
+       each level and corner, the top's counted with and without the tiles'
+       registers, and at the macros' clock pins. No limit on skew or insertion
+       delay is stated, so it reports and fails only on missing data, or on a
+       limits file that states such a limit.
+     - A missing SPEF, a clock on the reset input, a limits file with a skew
+       limit.
+   * - ``check-scan-top``
+     - Verilator simulation of the top's netlist over sixteen tile netlists
+       with ``scan_en`` high: a pattern through each of the 18 chains must
+       arrive after exactly the listed length, and every flop must hold the
+       expected value.
+     - A database in which one tile is left out of chain 6 and two flops of
+       chain 17 are swapped.
+   * - ``power-figures``
+     - Gate-level runs of ``workload``, ``idle`` and ``partial`` on both final
+       netlists in Verilator, with SAIF over each run's measurement window,
+       and standard-cell power at TT in OpenROAD with the extracted SPEF. Fails
+       under 95% of pins annotated, or on an idle ratio over 15% or a partial
+       ratio over 40% of full load.
+     - The idle run given the workload's activity.
+
+The top's own cells get no activity in ``power-figures`` yet: Verilator stops
+with an internal error (V3Localize) when the top's netlist, which it inlines
+into the bench, is traced, so only 16% of the top's pins are annotated and the
+check fails on annotation. The tiles' figures come from each tile's own
+activity with every pin annotated. For the same reason ``power-figures-bad``
+cannot yet show the idle ratio failing alone.

@@ -22,7 +22,7 @@ signoff:
 	exit $$status
 
 signoff-tile:
-	$(MAKE) tile-eco-gds
+	$(MAKE) tile-gds
 	signoff run signoff/rdu_tile.toml -j $(THREADS)
 
 # The top's tile views come from the routed tile

@@ -94,7 +94,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "rdu_tile"
 lef = "build/rdu_top/views/rdu_tile.lef"
-gds = "build/rdu_tile/7_eco.gds"
+gds = "build/rdu_tile/6_final.gds"
 lib = { slow = "build/rdu_top/views/rdu_tile_SS.lib", fast = "build/rdu_top/views/rdu_tile_FF.lib", typical = "build/rdu_top/views/rdu_tile_TT.lib" }
 
 [[inserted]]
@@ -103,8 +103,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; scan_out is tied low in the RTL"
 
+# AHB-Lite bits that no register uses
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "only ID has bits above 15, and its value 0x52445504 is 0 in these eleven, so they read 0 from every register as the interface specification gives"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the writable bits are CTRL bit 0 and ERROR bits 0 to 3 and 8, so other write data bits are ignored; HTRANS bit 1 alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
+
 # asynchronous inputs and the crossings between clk and fab_clk
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "fab_rst_n"]
 reason = "both resets are asserted asynchronously and released through a synchronizer in their domain"
+
+# status, handshake and count bits between the compute side and the fabric
+[[crossing]]
+scheme = "synchroniser"
+from = ["comp_armed_reg", "comp_clear_ack_reg", "comp_error[*]_reg", "comp_lines_gray[*]_reg", "fab_clear_req_reg", "fab_full[*]_reg", "fab_live_reg", "u_slot_ctrl.g_slot[*].g_used.u_state.current_reg", "u_slot_ctrl.g_slot[*].g_used.u_state.next_ready_reg", "u_slot_ctrl.g_slot[*].g_used.u_state.started_reg", "u_slot_ctrl.g_slot[*].g_used.u_state.taken_reg"]
+reason = "each is a level held for many cycles of the receiving clock and goes through a two-flop synchronizer there; the line count crosses in Gray code, one bit changing a line"
+
+[[crossing]]
+scheme = "qualified"
+from = ["fab_clear_mask[*]_reg"]
+to = ["comp_error[*]_reg"]
+reason = "the ERROR clear mask is held from the clear request until its acknowledgement returns, and the compute side takes it only when the synchronized request arrives"

@@ -22,7 +22,8 @@ proc place_clock_buffer {name master x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  # A net may not share its name with a cell in the netlist.
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $inst
@@ -57,7 +58,7 @@ foreach inst [$block getInsts] {
   set x [expr {$x < $macro_buffer_west_limit ? $x + $macro_buffer_offset : $x - $macro_buffer_offset}]
   set buffer [place_clock_buffer rclk_buffer_$index $rclk_buffer [expr {$x}] [expr {$y - $macro_buffer_offset}]]
   $iterm disconnect
-  $iterm connect [$block findNet rclk_buffer_$index]
+  $iterm connect [$block findNet rclk_buffer_${index}_net]
   [$buffer findITerm A] connect $net
 }
 detailed_placement
@@ -120,13 +121,13 @@ foreach {node location parent} $tile_tree {
   if {$parent eq "port"} {
     [$buffer findITerm A] connect $clock_port_net
   } else {
-    [$buffer findITerm A] connect [$block findNet tile_clock_$parent]
+    [$buffer findITerm A] connect [$block findNet tile_clock_${parent}_net]
   }
 }
 foreach iterm $tile_clock_pins {
   regexp {u_tile_r(\d)c(\d)$} [[$iterm getInst] getName] -> row column
   set side [expr {$column < 2 ? "west" : "east"}]
-  $iterm connect [$block findNet tile_clock_${side}_row$row]
+  $iterm connect [$block findNet tile_clock_${side}_row${row}_net]
 }
 detailed_placement
 
@@ -195,7 +196,7 @@ set chain_net $clock_port_net
 for {set i 0} {$i < $delay_buffers} {incr i} {
   set buffer [place_clock_buffer clock_balance_$i $delay_buffer $port_x [expr {$port_y - $tile_tree_root_offset - $i}]]
   [$buffer findITerm A] connect $chain_net
-  set chain_net [$block findNet clock_balance_$i]
+  set chain_net [$block findNet clock_balance_${i}_net]
 }
 foreach iterm $delayed_loads {
   $iterm disconnect

@@ -118,15 +118,17 @@ reference model in every run.
      - serious
      - Two plain flops follow each reset synchronizer, so every flop of a
        domain enters reset at the same edge.
-     - Structure of the reset synchronizer; the crossings check at sign-off
-       (not yet run)
+     - Structure of the reset synchronizer; sign-off's crossings check at the
+       top (top_route_1)
    * - S3
      - The top's IR-drop limits counted only the plane store macros, although
        the tiles draw almost all the current through the top's mesh.
      - serious
      - The top's drop analysis counts each tile's full-load power from the
        tile's own power run, at its M6 supply pins.
-     - The top's sign-off drop analysis (not yet run)
+     - The top's sign-off drop analysis, first run in top_route_1: 2.02% at
+       the west band's macro ``g_ram[1]`` against the top's 2% share, listed
+       as open
    * - S4
      - An AHB write addressed in the first cycle after ``fab_rst_n`` rose, with
        HREADY high from another slave's data phase, was not captured, yet

@@ -27,5 +27,5 @@ top_cts_4,rdu_top,cts,3.5,0.0,-92.2,,,4217,26432,own tile H-tree and latency bal
 top_cts_4,rdu_top,global_route,-11.1,-16.2,-121.6,0,,,,repair on global-route parasitics; 27 slot control clock pins and 2 tile tree inputs over 320 ps slew
 tile_route_2,rdu_tile,final,22.2,0.0,-0.4,0,0,4235,26344,detailed route in 4 iterations; 56% utilization; GDS streamed without error
 top_route_1,rdu_top,global_route,-15.9,-38.3,-29.1,0,,,,routed tile views; repair on global-route parasitics
-top_route_1,rdu_top,final,-10.3,-10.3,-63.3,0,0,4449,28688,tile tree early on M7 after extraction; 49 slew violations; GDS without error
+top_route_1,rdu_top,final,-10.3,-10.3,-64.2,0,0,4449,28688,hold from sign-off extraction; tile registers 135 ps after the top registers at SS (flat); 49 slew violations; GDS without error
 tile_eco_1,rdu_tile,eco,,,,,,,,2 leaf buffers and 3 hold cells; detailed route stopped with DRT-1231 after 1.5 hours; not used

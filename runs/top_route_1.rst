@@ -43,7 +43,7 @@ them (``runs/img/top_route_1.png``).
    * - worst hold slack (FF)
      - -40.6 ps
      - -29.1 ps
-     - -63.3 ps
+     - -64.2 ps (sign-off's extraction)
    * - pins over the slew limit
      - 0
      - 49
@@ -62,24 +62,30 @@ to ``u_plane_read.group_overflow[2]_reg``. The slew violations are the clock
 pins of 39 ``u_slot_ctrl`` registers at the middle of the west edge, on the
 leaf that top_cts_4 describes, and a few nets near them.
 
-Hold after extraction is the larger miss, and it has a new cause. The tile
-tree's nets cross the tiles on M7, which is both lighter and less resistive
-than the M5 that the clock wires are estimated with, so the tile pins arrive
-much earlier than the balance assumed:
+Hold is the larger miss. The flow's own final report read a SPEF in which
+the nets of the top script's clock buffers carried their buffers' names (see
+below), and it showed those nets with almost no load, the tile pins at 124 ps
+at FF and tile-to-top paths 63 ps short. Those figures are not trusted. With
+the nets renamed, sign-off's own extraction gives a worst hold of -64.2 ps at
+FF and -80.2 ps at SS, all at the sequencer inputs into ``u_slot_ctrl``
+registers on the late west-edge leaf, and flat timing over the tile netlists
+(``make flat-timing``) shows where the balance went:
 
 .. code-block:: text
 
-   124.4 ^ u_tile_r3c1/clk (rdu_tile)                          FF, extracted
-   350.0 v u_tile_r3c1/scan_out[0] (rdu_tile)
-   362.6 v u_skew.g_row[3].g_stage[2].term[125]_reg/SI
-   414.8 ^ u_skew.g_row[3].g_stage[2].term[125]_reg/CLK         -63.3 ps
+   level    corner clock   sinks             count     min    mean     max    skew
+   rdu_top  SS     clk     top registers      6237   548.7   633.1   789.8   241.1
+   rdu_top  SS     clk     tile registers    75232   702.3   768.1   797.5    95.2
+   flat timing FF hold: worst slack -45.7 ps          (inside the top)
+   crossing a tile boundary: worst -34.6 ps, 239 violating endpoints
 
-At the tree stage the same pin sat at 239 ps at FF. The tiles' registers are
-now clocked well ahead of the top's, and the tile-to-top paths (scan links,
-flags into the aligner, row terms into the skew registers) miss hold by up to
-63 ps. The balance must be measured on parasitics that know the layers, that
-is after global route, where a few delay buffers at the tile tree's root can
-still be placed and routed normally. This is the next change to the flow.
+At the tree stage the top's registers and the tiles' registers were balanced
+at 712 ps at SS on clock wires estimated on M5. After routing the top's
+registers sit at 633 ps on average and the tiles' at 768 ps, so top-to-tile
+paths lose hold. The balance must be measured on parasitics that know the
+layers, that is after global route, where a few delay buffers at the root of
+the earlier side can still be placed and routed normally. This is the next
+change to the flow.
 
 A naming fault came to light when sign-off read the netlist: the clock
 buffers that the top's script creates gave their output nets the buffer's own

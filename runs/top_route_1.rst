@@ -97,3 +97,30 @@ SPEF; placement and wiring did not change, and the GDS was not streamed again.
 
 Not run here: the typical corner in the flow's own reports, and the shift mode
 with the tree (both are in the sign-off run).
+
+Sign-off
+--------
+
+``signoff run`` on this database (with the tile's views and GDS of
+tile_route_2, at 6 jobs) had passed these checks when this record was
+written: lock, size, design, placement, grid, parasitics, equiv, bench,
+corners, power, rtl, macros, exceptions, constrained, sdc, coverage,
+routing, gatesim, lvs and mutants. DRC was still running (261 of 396
+windows); levels, goals and the record had not run. The failures, each listed
+in ``signoff/pending``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.013984 ns, u_plane_store.g_ram[4].u_ram.u_macro/rdata_out[17] to u_plane_read.group_overflow[2]_reg/D
+   fail output_setup/func/SS: -0.0102 ns, seq_error_reg/QN to seq_error
+   fail hold/func/SS: -0.080168 ns, seq_mask[0] to u_slot_ctrl.g_slot[0].g_used.u_state.mask_in[0]_reg/D; 265 of 21586 endpoints miss
+   fail port_skew/func/SS/clk: 0.0754 ns (at most 0.04715), col_term[46]_reg/CLK at 0.5129, mean 0.5883; 17 of 1106 port registers over
+   fail slew/func/TT: 178.18 ps (at most 60), seq_ready[0]_reg/CLK; 201 of 6748 pins over
+   fail slew/func/SS: 49 pins over; worst u_slot_ctrl.g_slot[2].g_used.u_state.u_zone_gate.u_icg/SE 0.4021 ns (at most 0.32)
+   fail drop/VDD: 2.0239 % (at most 2), 14.2 mV at u_plane_store.g_ram[1].u_ram.u_macro
+
+Structure and crossings also failed, on eleven AHB read data bits that no
+register drives, 28 write data and transfer bits that no register reads, and
+48 clock domain crossings, none of which the configuration listed. The
+configuration now lists them with their reasons, and ``signoff run --only
+structure,crossings`` on the same database passes both.

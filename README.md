@@ -88,7 +88,8 @@ synthesis, scan insertion, floorplan and placement with the flow's own checks
 or an unconnected supply fail it), synthesizes the top, runs `signoff run
 --early` on the placed tile and on the top's netlist, and holds the placed tile
 to its floorplan and scan targets (`scripts/check_floorplan.tcl`, also shown to
-fail on a bad table).
+fail on a bad table). On a clean clone of `1914d45` it passed in 24 minutes
+at 6 threads, with a sign-off run sharing the machine.
 
 `make signoff` rebuilds both levels to GDS (the tile with its timing ECO),
 runs `signoff run` at each level and then the project's own checks on the

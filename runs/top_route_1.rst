@@ -102,12 +102,12 @@ Sign-off
 --------
 
 ``signoff run`` on this database (with the tile's views and GDS of
-tile_route_2, at 6 jobs) had passed these checks when this record was
-written: lock, size, design, placement, grid, parasitics, equiv, bench,
+tile_route_2, at 6 jobs) passed these checks when it finished: lock, size, design, placement, grid, parasitics, equiv, bench,
 corners, power, rtl, macros, exceptions, constrained, sdc, coverage,
-routing, gatesim, lvs and mutants. DRC was still running (261 of 396
-windows); levels, goals and the record had not run. The failures, each listed
-in ``signoff/pending``:
+routing, gatesim, lvs, mutants, drc (396 windows, 6,833 s) and goals, 22 in
+all. Levels failed because the tile's own run is not PASS, and the record
+because this was not a recording run. The other failures, each listed in
+``signoff/pending``:
 
 .. code-block:: text
 

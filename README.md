@@ -31,7 +31,7 @@ final database was given by script).
 | tile setup (SS) and hold (FF), extracted | 0 | +22.2 ps, -0.4 ps; the timing ECO stopped in routing (DRT-1231), so the routed tile is handed off | tile_route_2, tile_eco_1 |
 | tile sign-off | SIGNOFF PASS | not signed off: 24 checks pass (bench, gate simulation, equivalence, crossings, DRC, LVS, IR, power, coverage, mutants among them); open are hold on one scan link and two clock items, all in `signoff/pending` | tile_route_2 |
 | top setup (SS) and hold (FF), extracted | 0 | sign-off: -14.0 ps setup at SS (one endpoint), -80.2 ps hold at SS and -64.2 ps at FF (265 and 220 endpoints) | top_route_1 |
-| top sign-off | SIGNOFF PASS | not signed off; the first full run had not finished DRC (261 of 396 windows) at this commit. Of the other checks, bench, gate simulation, equivalence, RTL, coverage, mutants, LVS, routing, placement, grid, macros, power and constraints pass; open are slack, clocks, electrical slew, IR drop (2.02%) and the record, all in `signoff/pending`; structure and crossings failed on entries missing from the configuration, which now has them and passes both (`--only structure,crossings`) | top_route_1 |
+| top sign-off | SIGNOFF PASS | not signed off: the first full run passed 22 checks (DRC, LVS, bench, gate simulation, equivalence, RTL, coverage, mutants, routing, placement, grid, macros, power, goals and constraints among them); open are slack, clocks, electrical slew, IR drop (2.02%), levels (the tile is not PASS) and the record, all in `signoff/pending`; structure and crossings failed on entries missing from the configuration, which now has them and passes both (`--only structure,crossings`) | top_route_1 |
 | flat timing, both levels' netlists and SPEF | 0 | -53.1 ps setup at SS, -45.7 ps hold at FF (`make flat-timing`) | top_route_1 |
 | tile cells | estimate 26,000 | 26,344 routed | tile_route_2 |
 | top cells of its own | estimate 16,000 (sign-off's bar 32,000) | 28,688 routed | top_route_1 |

@@ -34,31 +34,40 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Hold budgets
+# Every input comes from a port register of a neighbour tile or of the top,
+# whose clock-to-QN at FF with the early derate is at least 28 ps, and the
+# top's tree holds the tiles' clock pins within 10 ps of each other. Outputs
+# must therefore arrive 28 ps after the mean clock, and inputs can be counted
+# 18 ps after it.
+set input_min 18
+set output_min -28
+
 # Rows, west in and east out
 set row_inputs [get_ports {row_term_in[*] row_en_in[*] row_wake_in row_valid_in row_slot_in[*] row_load_in}]
 set row_outputs [get_ports {row_term_out[*] row_en_out[*] row_wake_out row_valid_out row_slot_out[*] row_load_out}]
 set_input_delay {*}$outside -max 503 $row_inputs
-set_input_delay {*}$outside -min 0 $row_inputs
+set_input_delay {*}$outside -min $input_min $row_inputs
 set_output_delay {*}$outside -max 503 $row_outputs
-set_output_delay {*}$outside -min 0 $row_outputs
+set_output_delay {*}$outside -min $output_min $row_outputs
 
 # Columns, north in and south out
 set column_inputs [get_ports {col_term_in[*] col_en_in[*]}]
 set column_outputs [get_ports {col_term_out[*] col_en_out[*]}]
 set_input_delay {*}$outside -max 503 $column_inputs
-set_input_delay {*}$outside -min 0 $column_inputs
+set_input_delay {*}$outside -min $input_min $column_inputs
 set_output_delay {*}$outside -max 503 $column_outputs
-set_output_delay {*}$outside -min 0 $column_outputs
+set_output_delay {*}$outside -min $output_min $column_outputs
 
 # Flags, north in and south out
 set_input_delay {*}$outside -max 503 [get_ports {flag_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {flag_in[*]}]
+set_input_delay {*}$outside -min $input_min [get_ports {flag_in[*]}]
 set_output_delay {*}$outside -max 503 [get_ports {flag_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {flag_out[*]}]
+set_output_delay {*}$outside -min $output_min [get_ports {flag_out[*]}]
 
 # Reset and scan
 set control_inputs [get_ports {rst_n scan_in[*]}]
 set_input_delay {*}$outside -max 503 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min $input_min $control_inputs
 set_output_delay {*}$outside -max 503 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]

@@ -26,16 +26,25 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Hold budgets
+# Every input comes from a port register of a neighbour tile or of the top,
+# whose clock-to-QN at FF with the early derate is at least 28 ps, and the
+# top's tree holds the tiles' clock pins within 10 ps of each other. Outputs
+# must therefore arrive 28 ps after the mean clock, and inputs can be counted
+# 18 ps after it.
+set input_min 18
+set output_min -28
+
 # Scan chains
 set_input_delay {*}$outside -max 503 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $input_min [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 503 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]
 
 # Data ports
 set data_inputs [get_ports {rst_n row_* col_* flag_in[*]} -filter "direction == input"]
 set data_outputs [get_ports {row_* col_* flag_out[*]} -filter "direction == output"]
 set_input_delay {*}$outside -max 503 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -min $input_min $data_inputs
 set_output_delay {*}$outside -max 503 $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+set_output_delay {*}$outside -min $output_min $data_outputs

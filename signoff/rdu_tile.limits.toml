@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: near square at 52% utilization, 89.2 x 89.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 8000

@@ -7,11 +7,13 @@ odb = "build/rdu_tile/6_final.odb"
 gds = "build/rdu_tile/6_final.gds"
 
 # the tile's own port budgets: every port is a register on both sides, 503 ps
-# outside and 412 ps inside of the 915 ps left after setup uncertainty
+# outside and 412 ps inside of the 915 ps left after setup uncertainty. For
+# hold, the driving port register's clock-to-QN at FF (28 ps, early derate)
+# less the 10 ps that the top's tree allows between tile clock pins.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.503]
-output_ns = [0.0, 0.503]
+input_ns = [0.018, 0.503]
+output_ns = [-0.028, 0.503]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

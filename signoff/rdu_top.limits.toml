@@ -83,3 +83,8 @@ min = 1024
 [[goal]]
 figure = "bench_step_latency_cycles"
 max = 14
+
+# outline at RTL freeze: 426.8 x 453.6 um, the tile array with its west, north and south bands
+[[goal]]
+figure = "die_area_um2"
+max = 195000

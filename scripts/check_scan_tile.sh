@@ -65,9 +65,21 @@ awk -v out="$out/scan_chains.svh" '
     printf "task automatic check_flops(int cycle);\n%sendtask\n", peeks > out
   }' "$chain_list" || { echo "scan shift check: FAIL (chain list $chain_list)"; exit 1; }
 
+# Liberty gives the clock gates no function. Every size in the netlist takes
+# the project's model of ICGx1.
+for cell in $(grep -ho '^ *ICGx[0-9a-zA-Z]*_ASAP7_75t_[RLS]*' "$out/rdu_tile.v" | sort -u); do
+  [ "$cell" = ICGx1_ASAP7_75t_R ] && continue
+  cat <<EOF
+module $cell (input CLK, input ENA, input SE, output GCLK);
+  ICGx1_ASAP7_75t_R u_icg (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+EOF
+done > "$out/clock_gates.v"
+
 # Simulation
 iverilog -g2012 -o "$out/scan.vvp" -s rdu_tile_scan_tb -I "$out" \
-  "$out/cells.v" tests/sim/ICGx1_ASAP7_75t_R.sv "$out/rdu_tile.v" tests/sim/rdu_tile_scan_tb.sv \
+  "$out/cells.v" tests/sim/ICGx1_ASAP7_75t_R.sv "$out/clock_gates.v" "$out/rdu_tile.v" tests/sim/rdu_tile_scan_tb.sv \
   2> "$out/compile.log" || { cat "$out/compile.log"; echo "scan shift check: FAIL (compile)"; exit 1; }
 timeout 600 vvp -n "$out/scan.vvp" > "$out/sim.log" 2>&1 || true
 cat "$out/sim.log"

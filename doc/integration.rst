@@ -1,0 +1,499 @@
+Integration of rdu_top
+======================
+
+``rdu_top`` is a hard block of 426.8 x 453.6 um on ASAP7 that advances the
+receive delays of all 1,024 elements of the probe and sends one advance flag
+per element to the channel array. It takes commands from the line sequencer on
+its west edge, sends the flags from its south edge, and is loaded and
+configured from the fabric on its north edge. Inside are sixteen hardened
+tiles (``rdu_tile``) in a 4 x 4 array and sixteen ``fakeregfile_128x64`` SRAM
+macros. What each port does is in the interface specification (Interface of
+rdu_top). This page gives what the chip needs to place, feed, clock, time and
+test the block.
+
+The block is not signed off. Every figure here comes from the first full pass
+to GDS, runs tile_route_2 (the tile) and top_route_1 (the top), and will be
+replaced by the figures of the release run. Where a figure comes from the
+sign-off command, it is its run on the final databases of those two runs.
+Flat figures are from ``make flat-timing`` and ``make clock-tree-figures`` on
+the same databases, netlists and SPEF.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 426.816 x 453.600 um, origin (0, 0) at the lower-left corner, no
+       rotation
+   * - core
+     - 1.08 um inside the die on every side
+   * - signal pins
+     - on the die edge, 0.2 um deep, M4 on the west edge and M5 on the north
+       and south edges; none on the east edge
+   * - signal routing
+     - M2 to M7, and only M7 over the tiles
+   * - power mesh
+     - M8 and M9; the supply pins are the M9 straps
+   * - tiles
+     - 89.154 x 89.640 um at a pitch of 97.200 x 97.728 um, tile (0, 0) at the
+       north-west
+   * - plane store macros
+     - 8.36 x 33.60 um, eight in a column on the west edge and eight along
+       the north edge
+
+The block uses every metal layer up to M9, so there is no routing channel
+for the chip over it. The placement, orientation and halos of the tiles and
+macros, the pin sides and the routing layers are held to the top's floorplan
+targets by ``make top-check`` (all pass on the final database of top_route_1).
+
+Supply and IR drop
+------------------
+
+VDD and VSS are fed only through the M9 straps, which run the full height of
+the block from y = 1.071 to 452.529 um. Each strap is 1.6 um wide, and the
+straps alternate at a pitch of 10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Strap centres (um)
+   * - VSS
+     - 22
+     - x = 5.08 + 20 n, n = 0 to 21
+   * - VDD
+     - 21
+     - x = 15.08 + 20 n, n = 0 to 20
+
+The chip must feed every strap, and the plan's budget assumes several feed
+points on the straps under each bump rather than one point a bump. Sign-off's
+static analysis held every strap at the supply over its whole length, so the
+figures below leave out any drop in the chip's grid up to the straps. They
+are static drops at 0.7 V with the power of sign-off's workload run at TT,
+231 mW for the block.
+
+The specification allows 3% per rail for the block, shared as 1% in the tile
+and 2% at the top, because the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tile, limit 1% (tile_route_2)
+     - Top, limit 2% (top_route_1)
+     - Worst point at the top
+   * - VDD
+     - 0.15% (1.06 mV)
+     - 2.02% (14.2 mV), open
+     - macro ``g_ram[1]`` at (6.34, 333.94) in the west band
+   * - VSS
+     - 0.14% (0.98 mV)
+     - 1.58% (11.0 mV)
+     - macro ``g_ram[6]`` at (6.34, 85.10) in the west band
+
+The worst drops are at the row-term macros on the west edge, so the straps
+near x = 5 and x = 15 um matter most. Each macro counts 8.33 mW in this
+analysis, the 4.33 mW of its typical Liberty view and the 4 mW that the
+sign-off configuration adds to each macro.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Uncertainty setup / hold
+     - Domain
+   * - ``clk``
+     - north edge, M5, x = 228.204 um, over the channel between tile columns
+       1 and 2
+     - 0.943 ns (1.06 GHz)
+     - 28 / 8 ps
+     - tiles, plane read, slot control, flag aligner
+   * - ``fab_clk``
+     - north edge, M5, x = 30.972 um, north-west corner
+     - 2.0 ns
+     - 60 / 8 ps
+     - plane stream, plane write, AHB-Lite
+
+The two clocks are asynchronous, so the chip needs no phase relation between
+them. Inside the block ``clk`` drives the tiles' own H-tree and the tree of
+the top's registers and macro read clocks. ``fab_clk`` drives one tree for the
+fabric registers and the macro write clocks. The constraints give both clocks
+a 50% duty cycle, and every flop in the block takes the rising edge.
+
+The port budgets below are counted from the block's mean clock arrival at its
+own registers (the register nearest that mean is the reference). These are
+sign-off's figures for top_route_1, after the ``clk`` or ``fab_clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival
+     - SS
+     - TT
+     - FF
+   * - ``clk``, top's registers
+     - 588.3 ps
+     - 452.2 ps
+     - 376.6 ps
+   * - ``fab_clk``, top's registers
+     - 512.5 ps
+     - 391.0 ps
+     - 324.0 ps
+   * - ``clk`` inside the tile, from the tile's own pin (tile_route_2)
+     - 330.1 ps
+     - 236.7 ps
+     - 185.0 ps
+
+Flat timing over the tiles' netlists gives the spread of the trees, as late
+arrivals with the 5% derate (top_route_1 over tile_route_2). It was run at SS
+and FF only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, sinks
+     - Count
+     - SS min / mean / max
+     - SS skew
+     - FF min / mean / max
+     - FF skew
+   * - ``clk``, top's registers
+     - 6,237
+     - 548.7 / 633.1 / 789.8 ps
+     - 241.1 ps
+     - 352.8 / 403.3 / 539.4 ps
+     - 186.6 ps
+   * - ``clk``, tiles' registers
+     - 75,232
+     - 702.3 / 768.1 / 797.5 ps
+     - 95.2 ps
+     - 460.1 / 496.1 / 528.8 ps
+     - 68.7 ps
+   * - ``clk``, all registers
+     - 81,469
+     - 548.7 / 757.7 / 797.5 ps
+     - 248.8 ps
+     - 352.8 / 489.0 / 539.4 ps
+     - 186.6 ps
+   * - ``clk``, macro read clocks
+     - 16
+     - 602.7 / 643.3 / 701.6 ps
+     - 98.9 ps
+     - 393.8 / 409.8 / 442.5 ps
+     - 48.8 ps
+   * - ``fab_clk``, top's registers
+     - 511
+     - 497.5 / 551.4 / 639.7 ps
+     - 142.3 ps
+     - 320.5 / 346.9 / 385.5 ps
+     - 65.0 ps
+   * - ``fab_clk``, macro write clocks
+     - 16
+     - 490.3 / 524.2 / 550.5 ps
+     - 60.2 ps
+     - 326.9 / 346.1 / 373.8 ps
+     - 46.9 ps
+
+The skew of ``clk`` is not yet what the plan intends. The tiles' registers
+are clocked 135 ps after the top's at SS, and a leaf at the middle of the west
+edge is late and slow (see the open items).
+
+The chip's clock tree must give the following at the two pins:
+
+* a clock driven at least as strongly as by a ``BUFx2_ASAP7_75t_R`` right at
+  the pin, which is what the block's timing assumes;
+* an arrival at the registers of the sequencer, the channel array and the
+  fabric that talk to the block of about the block's mean arrival after the
+  pin (``clk`` 588 ps at SS, 452 ps at TT, 377 ps at FF, ``fab_clk`` 512,
+  391 and 324 ps), since any difference is taken from or added to the
+  budgets outside the block;
+* jitter within the uncertainty that the block's constraints already carry
+  (28 ps setup and 8 ps hold on ``clk``, 60 and 8 ps on ``fab_clk``);
+* in scan shift, both clocks at 10 ns, in any phase.
+
+Ports and budgets
+-----------------
+
+Every input is driven in the block's timing by a ``BUFx2_ASAP7_75t_R`` and
+every output drives 10 fF. The delays in the table are the time outside the
+block, counted from the reference clock arrival above. A minimum delay of 0
+means that the block holds its own hold time at an input, and that a
+receiver may need no hold time beyond the clock edge at an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Input delay max / min
+     - Output delay max / min
+   * - Sequencer
+     - ``seq_valid``, ``seq_slot``, ``seq_op``, ``seq_ref``,
+       ``seq_mask_valid``, ``seq_mask_slot``, ``seq_mask_col``,
+       ``seq_mask`` (57 in); ``seq_accept``, ``seq_ready``, ``seq_error``
+       (6 out)
+     - west
+     - ``clk``
+     - 613 / 0 ps
+     - 613 / 0 ps
+   * - Flags
+     - ``flag_valid``, ``flag_slot``, ``flag_adv`` (1,027 out)
+     - south
+     - ``clk``
+     -
+     - 425 / 0 ps
+   * - Plane stream
+     - ``plane_tvalid``, ``plane_tdata``, ``plane_tlast``, ``plane_tdest``
+       (68 in); ``plane_tready`` (1 out)
+     - north
+     - ``fab_clk``
+     - 1.0 ns / 0
+     - 1.0 ns / 0
+   * - AHB-Lite
+     - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready`` (48 in);
+       ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` (34 out)
+     - north
+     - ``fab_clk``
+     - 1.0 ns / 0
+     - 1.0 ns / 0
+   * - Scan, functional mode
+     - ``scan_in``, ``scan_out`` (18 each); 0 to 15 on ``clk``, 16 and 17
+       on ``fab_clk``
+     - north
+     - both
+     - 94 / 0 ps
+     - 94 / 0 ps
+   * - Resets
+     - ``rst_n``, ``fab_rst_n``
+     - north
+     - asynchronous
+     - 0, bounded to 943 ps inside, no hold check
+     -
+
+Every sequencer and flag port goes straight to or from a register near its
+edge, so the block's own share is a clock-to-output or a setup time plus the
+wire to the pin. At the ports, sign-off of top_route_1 finds two misses. The
+sequencer inputs miss hold by up to 80.2 ps at SS, 69.3 ps at TT and 64.2 ps
+at FF (265 endpoints at SS), because their registers sit on the late
+west-edge leaf. Until that is mended they would need at least that much delay
+outside in place of the 0 in the table. ``seq_error`` misses its output
+budget by 10.2 ps at SS, so it leaves the chip 603 ps instead of 613 ps. No
+output changes earlier than 27.0 ps after the reference edge at FF (the
+earliest is a flag).
+
+Pins by edge
+~~~~~~~~~~~~
+
+Pins stand on the routing tracks, one every 0.192 um along an edge except
+where the flags run closer. Every position is that of the pin's centre in
+top_route_1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Position (um)
+   * - west
+     - M4
+     - the 63 ``seq_*`` ports in name order from the north (``seq_accept``
+       first, ``seq_valid`` last), bus bits from 0
+     - y = 215.532 to 203.580
+   * - south
+     - M5
+     - ``flag_valid``, ``flag_slot`` bits 0 and 1, then ``flag_adv`` from
+       bit 0
+     - x = 39.372 to 415.836
+   * - north
+     - M5
+     - ``plane_*``, ``ahb_*``, ``fab_clk``, ``fab_rst_n``, ``scan_in[16]``,
+       ``scan_in[17]``, ``scan_out[16]``, ``scan_out[17]``
+     - x = 1.980 to 31.932
+   * - north
+     - M5
+     - ``scan_in[4C + k]`` and ``scan_out[4C + k]`` over tile column C,
+       alternating from k = 0
+     - x = 81.804 to 83.148, 179.004 to 180.348, 276.204 to 277.548,
+       373.404 to 374.748
+   * - north
+     - M5
+     - ``clk``, ``rst_n``, ``scan_en``
+     - x = 228.204, 228.396, 228.588
+
+Flag pin order
+--------------
+
+The 1,027 flag pins are in index order from west to east, after
+``flag_valid`` and ``flag_slot``, and the 256 flags of tile column C stand
+under that column. Within a probe column the pins come in groups of four on
+neighbouring M5 tracks, 0.048 um apart. The full order, with each pin's
+position and element, is the generated page Flag pins of rdu_top, written
+from the final database by ``make flag-pin-table FLAG_PIN_RUN=RUN``
+(``scripts/flag_pin_table.tcl``). The page is never edited by hand.
+
+The order is ours to choose and is shared with the owner of the channel
+array. The block team keeps it. It generates the page again from every
+database that it hands off, and the top's floorplan targets hold the order,
+so a change to the pin script fails ``make top-check`` until the targets are
+changed too. A change is made only with the channel-array owner's agreement,
+and that owner gets the new page with the hand-off.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Domain
+   * - ``rst_n``
+     - north, M5, x = 228.396 um
+     - ``clk``
+   * - ``fab_rst_n``
+     - north, M5, x = 31.164 um
+     - ``fab_clk``
+
+Both resets are active low. They are asserted asynchronously and released
+through a two-flop synchronizer and two plain flops in their own domain, so
+the chip can drive them from any clock or none. At power-up each must be held
+low for at least four cycles of its clock while the clocks run. A reset of one
+domain alone is allowed at any time, and the interface specification gives
+its effect on the other domain. Inside the block each reset net is bound to
+943 ps, and recovery at the synchronizers has 195 ps of slack at SS.
+
+Scan
+----
+
+The block has 18 scan chains, shifted with ``scan_en`` at 1 and both clocks
+at 10 ns (100 MHz), as the shift-mode constraints give. In shift the tester
+has half the period outside, 5 ns, on every ``scan_in`` and ``scan_out``.
+``scan_en`` is a case constant in both modes, so its switching is not timed.
+It drives about 6,700 loads through a buffer tree, so it should be given at
+least one shift period to settle before the next clock edge. ``scan_en`` is
+also the test enable of every clock gate, so all gates are open in shift.
+``rst_n`` and ``fab_rst_n`` stay high through shift. The three reset
+synchronizers and their plain flops (12 flops) are left out of the chains.
+
+Chain 4C + k runs through chain k of the four tiles of tile column C, from
+tile (0, C) down to tile (3, C), and then through 389 or 390 of the top's
+compute flops. Chains 16 and 17 hold the fabric flops. No chain changes clock,
+so none has a lockup latch. The scan flops have only an inverted output, so
+every flop inverts the data that it passes on. The flow writes each chain's
+order at placement (``scan_chains.txt`` of each level).
+
+.. csv-table:: Chain lengths (top_route_1 over tile_route_2)
+   :header: "Chains", "Clock", "Flops in tiles", "Flops in the top", "Total"
+
+   "0, 2, 4, 6", ``clk``, "4 x 1,175", 389, "5,089"
+   "1, 3, 5, 7", ``clk``, "4 x 1,176", 390, "5,094"
+   "8, 10, 12, 14", ``clk``, "4 x 1,175", 390, "5,090"
+   "9, 11, 13", ``clk``, "4 x 1,176", 389, "5,093"
+   15, ``clk``, "4 x 1,176", 390, "5,094"
+   16, ``fab_clk``, 0, 251, 251
+   17, ``fab_clk``, 0, 252, 252
+
+A full load of the longest chain takes 5,094 shift cycles, 50.9 us at
+100 MHz. The project's scan shift simulation passed a pattern through all 18
+chains of the routed databases, and the top's floorplan check traces the
+same chains in the layout.
+
+The constraints have two modes, functional and shift. No capture mode of its
+own is constrained, and the switch of ``scan_en`` before a capture edge is
+not timed in either mode.
+
+What rests on the typical-only SRAM view
+----------------------------------------
+
+The ``fakeregfile_128x64`` macros have one Liberty view, at the typical
+corner, which serves the slow and fast corners with a 10% derate. These
+figures rest on it and are estimates:
+
+* setup and hold on every path through a macro, among them the setup miss of
+  14.0 ps at SS from the read data of ``g_ram[4]`` (top_route_1), and the
+  plan's 218 ps read clock-to-output;
+* the macros' power, 4.33 mW each from the view at TT, and with it the
+  block's 231 mW and the IR drops above;
+* the pulse width and period checks on the read clocks.
+
+The kit has no layout for the macro, so the top's GDS holds each macro as a
+black box. The chip's GDS must take the macro's layout from the memory's own
+source, and DRC and LVS of the block have not seen inside it.
+
+Open items
+----------
+
+Every miss stands in ``signoff/pending`` with its figure. These are the items
+at the first full pass, with the run that shows each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+     - Seen at the chip
+   * - top hold at the sequencer inputs
+     - -80.2 ps at SS, -64.2 ps at FF, 265 and 220 endpoints
+     - top_route_1
+     - yes, at the west-edge inputs
+   * - top setup
+     - -14.0 ps from ``g_ram[4]`` read data, one endpoint; ``seq_error``
+       output -10.2 ps at SS
+     - top_route_1
+     - ``seq_error`` only
+   * - top clock port skew
+     - 75.4 ps at SS against 47.15 ps, 17 of 1,106 port registers
+     - top_route_1
+     - in the port budgets
+   * - top clock slew
+     - 178 ps at TT against 60 ps, 201 of 6,748 clock pins
+     - top_route_1
+     - no
+   * - top slew on other pins
+     - 402 ps at SS against 320 ps, 49 pins on the same leaf
+     - top_route_1
+     - no
+   * - top IR drop on VDD
+     - 2.02% against 2%, at ``g_ram[1]``
+     - top_route_1
+     - yes, in the feed of the west straps
+   * - flat timing inside the top and across tile edges
+     - setup -53.1 ps at SS; hold -45.7 ps at FF, -34.6 ps across tile edges
+     - top_route_1
+     - no
+   * - tile hold on one scan link
+     - -0.4 ps at FF
+     - tile_route_2
+     - no
+   * - tile clock port skew and slew
+     - 49.0 ps against 47.15 ps at SS; 84.5 ps against 60 ps at TT
+     - tile_route_2
+     - no
+   * - tile utilization
+     - 56.1% against 52%, from hold cells at the port registers
+     - tile_route_2
+     - no
+   * - power ratios
+     - idle 8.1%, partial 33.6%, with the top's own cells only 15.5%
+       annotated
+     - ``make power-figures``
+     - no
+   * - sign-off levels and record
+     - the tile is not PASS; the top's run was not recorded
+     - top_route_1
+     - no

@@ -1,6 +1,6 @@
 # Standard-cell power at full, idle and partial load, and the two ratios
 
-POWER_DIR := $(BUILD)/power
+POWER_DIR ?= $(BUILD)/power
 POWER_JOBS ?= 3
 
 # Final netlists and extracted parasitics of both levels. A missing file
@@ -18,7 +18,7 @@ POWER_ACTIVITY_INPUTS := $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST) scripts/powe
 POWER_FIGURES = scripts/power_figures.sh $(1) $(POWER_ACTIVITY_DIR) $(POWER_TILE_NETLIST) $(POWER_TILE_SPEF) \
   $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_TILE_LEF) $(POWER_TILE_LIB)
 
-.PHONY: power-activity power-figures power-figures-bad power-dev-inputs
+.PHONY: power-activity power-figures power-figures-bad power-figures-bad-idle power-figures-bad-annotation power-dev-inputs
 
 # Gate-level runs of the bench on both netlists
 power-activity: $(POWER_ACTIVITY_DIR)/done
@@ -34,17 +34,34 @@ $(POWER_ACTIVITY_DIR)/done: $(POWER_DIR)/stamps/activity
 power-figures: $(POWER_ACTIVITY_DIR)/done
 	$(call POWER_FIGURES,$(POWER_DIR)/figures)
 
-# The idle run given the workload's activity must fail the idle ratio, and
-# only that.
-power-figures-bad: $(POWER_ACTIVITY_DIR)/done
+# Two bad inputs, each of which must fail the figures for its own reason: the
+# idle run given the workload's activity fails the idle ratio and nothing
+# else, and the idle run given a top activity with three ports and none of the
+# top's cells fails on the top's annotation in that run, and on no other
+# run's or level's annotation.
+power-figures-bad: power-figures-bad-idle power-figures-bad-annotation
+	@echo "the power figures fail on both bad inputs, each for its own reason"
+
+power-figures-bad-idle: $(POWER_ACTIVITY_DIR)/done
 	$(call POWER_FIGURES,$(POWER_DIR)/figures_bad) tests/cases/power_figures/idle_reads_full.txt \
 	  > $(POWER_DIR)/figures_bad.log; test $$? -eq 1
 	cat $(POWER_DIR)/figures_bad.log
 	grep -Eq '^idle ratio: 100\.0% of full load \(limit 15%\): FAIL$$' $(POWER_DIR)/figures_bad.log
 	grep -Eq '^partial ratio: .*: PASS$$' $(POWER_DIR)/figures_bad.log
-	! grep -q 'annotates under' $(POWER_DIR)/figures_bad.log
+	! grep -q 'under 95%' $(POWER_DIR)/figures_bad.log
+	! grep -q 'power ratios: FAIL (' $(POWER_DIR)/figures_bad.log
 	grep -q '^power ratios: FAIL$$' $(POWER_DIR)/figures_bad.log
-	@echo "the power ratio check fails on the swapped activity, as it must"
+	@echo "the power ratio check fails on the swapped activity, on the idle ratio alone, as it must"
+
+power-figures-bad-annotation: $(POWER_ACTIVITY_DIR)/done
+	$(call POWER_FIGURES,$(POWER_DIR)/figures_bad_annotation) tests/cases/power_figures/idle_top_unannotated.txt \
+	  > $(POWER_DIR)/figures_bad_annotation.log; test $$? -eq 1
+	cat $(POWER_DIR)/figures_bad_annotation.log
+	grep -Eq '^the idle run annotates [0-9.]+% of the pins of rdu_top, under 95%$$' $(POWER_DIR)/figures_bad_annotation.log
+	test "$$(grep -c 'under 95%' $(POWER_DIR)/figures_bad_annotation.log)" -eq 1
+	! grep -q 'power ratios: FAIL (' $(POWER_DIR)/figures_bad_annotation.log
+	grep -q '^power ratios: FAIL$$' $(POWER_DIR)/figures_bad_annotation.log
+	@echo "the power ratio check fails on the top's unannotated idle run, on annotation alone, as it must"
 
 # Netlists and placement-estimated parasitics from the clock tree databases,
 # for trying out the figures before the levels are routed. Figures on them

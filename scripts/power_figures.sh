@@ -30,27 +30,47 @@ for file in "$tile_netlist" "$tile_spef" "$top_netlist" "$top_spef" "$tile_lef" 
   [ -f "$file" ] || fail "missing $file"
 done
 
-# Activity of each run, normally its own
+# Activity of each run at each level, normally the run's own. A map (a bad
+# input) may give a run another run's activity, or a SAIF file of its own, at
+# one level or both: lines of "run activity [level]".
 declare -A source
 for run in $runs; do
-  source[$run]=$run
+  for level in rdu_tile rdu_top; do
+    source[$run,$level]=$run
+  done
 done
 if [ -n "$activity_map" ]; then
   [ -f "$activity_map" ] || fail "missing $activity_map"
-  while read -r run taken; do
-    source[$run]=$taken
+  while read -r run taken level extra; do
+    case " $runs " in *" $run "*) ;; *) fail "unknown run $run in $activity_map" ;; esac
+    case "$taken" in
+      *.saif) [ -f "$taken" ] || fail "missing $taken" ;;
+      *) case " $runs " in *" $taken "*) ;; *) fail "unknown activity $taken in $activity_map" ;; esac ;;
+    esac
+    [ -z "$extra" ] || fail "extra field in $activity_map"
+    for each in ${level:-rdu_tile rdu_top}; do
+      case $each in rdu_tile|rdu_top) ;; *) fail "unknown level $each in $activity_map" ;; esac
+      source[$run,$each]=$taken
+    done
   done < <(grep -v '^#' "$activity_map" | grep .)
 fi
+# Activity file of a run at a level, for one scope
+activity_file() {
+  case ${source[$1,$2]} in
+    *.saif) echo "${source[$1,$2]}" ;;
+    *) echo "$activity/${source[$1,$2]}.$3.saif" ;;
+  esac
+}
 tile_activity=""
 top_activity=""
 for run in $runs; do
   for row in 0 1 2 3; do
     for column in 0 1 2 3; do
       tile=u_tile_r${row}c${column}
-      tile_activity="$tile_activity $run $scope/$tile $activity/${source[$run]}.$tile.saif"
+      tile_activity="$tile_activity $run $scope/$tile $(activity_file $run rdu_tile $tile)"
     done
   done
-  top_activity="$top_activity $run $scope $activity/${source[$run]}.rdu_top.saif"
+  top_activity="$top_activity $run $scope $(activity_file $run rdu_top rdu_top)"
 done
 for saif in $tile_activity $top_activity; do
   case $saif in
@@ -74,6 +94,11 @@ wait $top_job || { grep -E 'Error|ERROR' "$out/rdu_top.log" | head; fail "power 
 cat "$out/rdu_tile.txt" "$out/rdu_top.txt" | awk -v idle_limit=$idle_limit -v partial_limit=$partial_limit \
     -v annotated_limit=$annotated_limit '
   /^#/ { next }
+  NF != 10 || $2 !~ /^(workload|idle|partial)$/ || $10 !~ /^[0-9]+$/ || $10 == 0 || $9 !~ /^[0-9]+$/ || $9 + 0 > $10 + 0 {
+    print "power ratios: FAIL (bad row: " $0 ")"
+    broken = 1
+    exit 1
+  }
   {
     level = $1
     run = $2
@@ -84,6 +109,7 @@ cat "$out/rdu_tile.txt" "$out/rdu_top.txt" | awk -v idle_limit=$idle_limit -v pa
     if (!((level, run) in least) || share < least[level, run]) least[level, run] = share
   }
   END {
+    if (broken) exit 1
     split("workload idle partial", runs, " ")
     if (rows["rdu_tile", "workload"] != 16 || rows["rdu_top", "workload"] != 1) {
       print "power ratios: FAIL (incomplete tables)"
@@ -100,14 +126,18 @@ cat "$out/rdu_tile.txt" "$out/rdu_top.txt" | awk -v idle_limit=$idle_limit -v pa
       least["rdu_tile", "workload"], least["rdu_tile", "idle"], least["rdu_tile", "partial"]
 
     verdict = "PASS"
+    levels["rdu_top"] = 1
+    levels["rdu_tile"] = 1
     for (k = 1; k <= 3; k++) {
       if (rows["rdu_tile", runs[k]] != 16 || rows["rdu_top", runs[k]] != 1) {
         print "missing figures of the " runs[k] " run"
         verdict = "FAIL"
       }
-      if (least["rdu_top", runs[k]] < annotated_limit || least["rdu_tile", runs[k]] < annotated_limit) {
-        printf "the %s run annotates under %d%% of the pins\n", runs[k], annotated_limit
-        verdict = "FAIL"
+      for (level in levels) {
+        if (least[level, runs[k]] + 0 < annotated_limit) {
+          printf "the %s run annotates %.2f%% of the pins of %s, under %d%%\n", runs[k], least[level, runs[k]], level, annotated_limit
+          verdict = "FAIL"
+        }
       }
     }
     if (total["workload"] <= 0) {

@@ -94,9 +94,22 @@ foreach {run scope saif} $::env(POWER_ACTIVITY) {
   if {![file exists $saif]} {
     error "missing $saif"
   }
-  read_saif -scope $scope $saif
+  sta::redirect_string_begin
+  set failed [catch {read_saif -scope $scope $saif} message]
+  set read_report [sta::redirect_string_end]
+  puts -nonewline $read_report
+  if {$failed} {
+    error "$run: reading $saif failed: $message"
+  }
+  # The annotation report counts every pin annotated since the first read,
+  # and a pin that a file leaves out keeps the last file's activity. So each
+  # run, and each tile, is also held to the pins that its own file annotated.
+  if {![regexp {Annotated ([0-9]+) pin activities} $read_report -> read_pins]} {
+    error "$run: no count of annotated pins from $saif"
+  }
   lassign [annotation] annotated pins
-  if {$annotated == 0} {
+  set annotated [expr {min($annotated, $read_pins)}]
+  if {$annotated == 0 || $pins == 0} {
     error "$run: no pin of $scope annotated from $saif"
   }
   set power [power_sum $standard_cells]

@@ -1,0 +1,117 @@
+Power of rdu_top
+================
+
+Standard-cell power at full load, idle and partial load, from the final
+netlists with their extracted parasitics and activity from gate-level runs of
+the testbench, with every pin annotated. ``make power-figures`` gives every
+figure on this page. ``make power-figures-bad`` shows that the check fails on
+an idle run given the workload's activity, and on a run that leaves the top's
+cells without activity.
+
+Source
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Source
+   * - tile netlist and SPEF
+     - run tile_route_2 (``6_final.v``, ``6_final.spef``)
+   * - top netlist and SPEF, tile views
+     - run top_route_1 (``6_final.v``, ``6_final.spef``, ``views/rdu_tile.lef``
+       and ``views/rdu_tile_TT.lib``)
+   * - flow, bench and scripts
+     - commit ``61c8766``
+   * - corner
+     - TT: the kit's TT NLDM libraries (RVT, LVT, SLVT) at 0.7 V and 25 C;
+       ``clk`` at 943 ps, ``fab_clk`` at 2.0 ns, propagated clocks
+       (``constraints/rdu_top.func.sdc``, ``constraints/rdu_tile.func.sdc``)
+   * - activity
+     - Verilator runs of ``workload``, ``idle`` and ``partial`` on the top's
+       netlist over sixteen tile netlists and the plane store model. SAIF over
+       each run's measurement window, less the 13-cycle latency at both ends:
+       987, 774 and 985 cycles of ``clk``. Each run passes the bench's checks
+       on the netlists.
+   * - annotation
+     - 100% in every run at both levels: 104,610 of 104,610 pins of the top,
+       and 91,492 of 91,492 pins in each of the sixteen tiles, each tile with
+       its own activity. The check fails under 95% in any run at either level.
+
+Figures
+-------
+
+Full load is four slots stepping every cycle with the full aperture, partial
+load two slots with a quarter aperture (16 rows and 16 columns), idle the
+clocks running with no command. The top's own cells exclude the tiles and the
+plane store macros. The tiles are summed over the sixteen instances, each from
+the tile's netlist and SPEF with that instance's activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells, mW
+     - Full load
+     - Idle
+     - Partial load
+   * - top's own cells
+     - 25.74
+     - 4.84
+     - 14.74
+   * - tiles, 16 instances
+     - 271.56
+     - 4.71
+     - 78.58
+   * - total
+     - 297.30
+     - 9.55
+     - 93.32
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio to full load
+     - Limit
+     - Measured
+     - Result
+   * - idle
+     - at most 15%
+     - 3.2%
+     - within the limit
+   * - partial load
+     - at most 40%
+     - 31.4%
+     - within the limit
+
+Of the full load, 181.0 mW is internal power, 115.7 mW switching power and
+0.6 mW leakage. Each tile draws 16.8 to 17.2 mW at full load and 0.29 mW at
+idle. In the partial run the two slots step in two cycles of every four, and
+the quarter aperture (rows and columns 8 to 23) covers the four middle tiles,
+which draw 10.8 to 10.9 mW each; the other twelve draw 2.8 to 3.1 mW each,
+because their input registers still load and pass the terms and tags east and
+south on every step.
+
+Plane store macros
+------------------
+
+The sixteen ``fakeregfile_128x64`` macros draw 69.2 mW at full load, 69.2 mW
+at idle and 69.3 mW at partial load, given apart and not counted in the
+ratios. These are estimates: the kit has only a typical view of the macro,
+and its power model charges a fixed energy on every edge of the read and write
+clocks, which run in all three runs, so the figure hardly depends on the
+reads and writes. The static IR drop budget counts 4 mW per macro.
+
+Refreshing the figures
+----------------------
+
+``make power-figures`` runs the activity (``make power-activity``, once for
+each new netlist) and then the figures, and fails if a pin share is under 95%
+or a ratio is over its limit. It reads the final databases in ``build/`` by
+default; other databases are named with ``POWER_TILE_NETLIST``,
+``POWER_TILE_SPEF``, ``POWER_TOP_NETLIST``, ``POWER_TOP_SPEF``,
+``POWER_TILE_LEF`` and ``POWER_TILE_LIB``, and the output folder with
+``POWER_DIR``. The summary is ``$(POWER_DIR)/figures/summary.txt``, and the
+figures of each tile instance and of the top, with their internal, switching
+and leakage parts and their annotated pins, are in ``rdu_tile.txt`` and
+``rdu_top.txt`` beside it. At ``POWER_JOBS=4`` the activity took 23 minutes
+(10 to build the simulation, 9 to compile it) and the figures 13 minutes.

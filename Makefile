@@ -8,10 +8,8 @@ YOSYS ?= yosys
 BUILD := build
 PLATFORM_TCL := flow/platform.tcl
 
-# The tile as handed off. Its timing ECO stage (make tile-eco-gds) stopped in
-# detailed routing on a pin without an access point, so the routed tile is
-# handed off as it is.
-TILE_FINAL := $(BUILD)/rdu_tile/6_final
+# The tile as handed off: the routed tile after its hold ECO (make tile-eco-gds)
+TILE_FINAL := $(BUILD)/rdu_tile/7_eco
 
 export THREADS FLOW_HOME PYTHON_EXE
 

@@ -200,10 +200,24 @@ passed it over.
 Clock trees
 ~~~~~~~~~~~
 
-Inside the tile the tree builder makes one tree from the ``clk`` pin, with a
-buffer at least every 20 um, so that no first-level net spans the tile. The
-tile's registers then sit 247 to 344 ps after its pin at SS, and its timing view
-carries that insertion delay as its clock tree paths.
+Inside the tile, 4,096 of the 4,702 registers sit behind the 256 element
+gates, 16 to a gate. Each element gate is an ICGx5 and drives its registers
+directly, with at most 45 ps of clock slew at TT. The tree builder makes trees
+only below the two root gates, whose sinks are the element gates and the 604
+ungated registers, with a buffer at least every 20 um, so that no first-level
+net spans the tile. Any register or gate that the builder leaves on a net that
+also drives buffers gets a leaf buffer of its own. The flow then measures
+every register's clock arrival at SS and delays whatever is early: first the
+input gate's branch against the root gate's, then every register group more
+than half a buffer (7 ps) ahead of the root branch's mean, one buffer a round.
+After the tree the registers sit 300 to 351 ps after the tile's pin at SS. The
+scan chains are then stitched again, each keeping its flops and its ports,
+so that the flops on one clock net follow each other and only the links
+between nets can see skew. The tile's views carry the insertion delay as its
+earliest and latest clock tree paths, and the mean register arrival is
+written beside them, since the top balances against the mean. The middle of
+the earliest and latest paths had read 47 ps below the mean (277.9 against
+324.8 ps at SS for run tile_route_2).
 
 At the top, the tiles' registers and the top's own must be clocked together,
 so each tile pin has to be clocked about 295 ps (the middle of the tile's
@@ -295,6 +309,21 @@ Budgets
 
 The tile's port budgets add up to the 915 ps left after the setup uncertainty. A
 budget of 55% outside and 45% inside would have added up to 944 ps.
+
+For hold, every tile input is driven by a port register of a neighbouring
+tile or of the top, and every output drives one. Such a register's clock to
+QN at FF, with the early derate of 0.95 and the 4 fF port load, is at least
+28 ps (SDFHx1). The top's tile tree is an H-tree whose last buffers each
+drive two tile pins, and it must hold the tiles' clock pins within 10 ps of
+each other at FF. An output therefore has to change no earlier than 28 ps
+after the tile's mean clock arrival (``set_output_delay -min -28``), and an
+input can be counted from 28 - 10 = 18 ps after it (``set_input_delay -min
+18``). Each tile checks its own side: the output registers must not be
+clocked so early that the 28 ps is lost, and the input registers not so late
+that 18 ps is not enough. Flat timing of both levels checks the sum across
+every tile edge at FF. With budgets of 0 ps on both sides, the tile's flow
+had put 3,259 hold cells at its port registers and on scan links (run
+tile_route_2).
 
 Sizes
 -----

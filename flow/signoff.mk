@@ -64,7 +64,7 @@ signoff-start:
 # Tile to GDS
 signoff-tile-flow: signoff-start
 	$(STAGE) run $(SIGNOFF_STAGES) tile-flow $(TILE_THREADS) -- \
-	  $(MAKE) -j1 THREADS=$(TILE_THREADS) tile-gds
+	  $(MAKE) -j1 THREADS=$(TILE_THREADS) tile-eco-gds
 
 # Tile sign-off, beside the top's flow. Both sign-off runs write their
 # figures to runs/signoff.csv, to be committed after the run (CI can't record).

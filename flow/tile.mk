@@ -158,3 +158,7 @@ $(TILE_STAMPS)/eco_gds: $(TILE_ECO_GDS_INPUTS) FORCE
 $(TILE_DIR)/7_eco.gds: $(TILE_STAMPS)/eco_gds
 	$(PYTHON_EXE) flow/gds.py --def $(TILE_DIR)/7_eco.def --top rdu_tile --out $@ \
 	  --image $(TILE_REPORTS)/tile_eco.png | tee $(TILE_LOGS)/7_eco_gds.log; exit $${PIPESTATUS[0]}
+
+# The netlist, DEF and SPEF come with each database
+$(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb
+$(TILE_DIR)/7_eco.v $(TILE_DIR)/7_eco.def $(TILE_DIR)/7_eco.spef: $(TILE_DIR)/7_eco.odb

@@ -109,7 +109,7 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-groute: $(TOP_DIR)/5_1_grt.odb
 
 TOP_CTS_INPUTS := $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TILE_LIBERTY) $(TOP_VIEWS)/rdu_tile_FF.lib $(PLATFORM_TCL) \
-  flow/top/settings.tcl flow/top/cts.tcl
+  flow/top/settings.tcl flow/top/cts.tcl flow/top/clock_balance.tcl
 
 $(TOP_STAMPS)/cts: $(TOP_CTS_INPUTS) FORCE
 	$(call stamp,$(TOP_CTS_INPUTS),)
@@ -119,7 +119,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/4_cts.log flow/top/cts.tcl
 
 TOP_GROUTE_INPUTS := $(TOP_DIR)/4_cts.odb $(TOP_SDC) $(TILE_LIBERTY) $(TOP_VIEWS)/rdu_tile_FF.lib $(PLATFORM_TCL) \
-  flow/top/settings.tcl flow/top/route.tcl
+  flow/top/settings.tcl flow/top/route.tcl flow/top/clock_balance.tcl
 
 $(TOP_STAMPS)/groute: $(TOP_GROUTE_INPUTS) FORCE
 	$(call stamp,$(TOP_GROUTE_INPUTS),)
@@ -165,3 +165,6 @@ $(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/gds
 	  --lef $(TILE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	  --gds $(TILE_FINAL).gds --black-box fakeregfile_128x64 \
 	  --image $(TOP_REPORTS)/top_route.png | tee $(TOP_LOGS)/6_gds.log; exit $${PIPESTATUS[0]}
+
+# The netlist, DEF and SPEF come with the final database
+$(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb

@@ -3,8 +3,8 @@ design = "designs/rdu_tile.json"
 
 [files]
 synth = "build/rdu_tile/1_synth.v"
-odb = "build/rdu_tile/6_final.odb"
-gds = "build/rdu_tile/6_final.gds"
+odb = "build/rdu_tile/7_eco.odb"
+gds = "build/rdu_tile/7_eco.gds"
 
 # the tile's own port budgets: every port is a register on both sides, 503 ps
 # outside and 412 ps inside of the 915 ps left after setup uncertainty. For

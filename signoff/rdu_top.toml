@@ -94,7 +94,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "rdu_tile"
 lef = "build/rdu_top/views/rdu_tile.lef"
-gds = "build/rdu_tile/6_final.gds"
+gds = "build/rdu_tile/7_eco.gds"
 lib = { slow = "build/rdu_top/views/rdu_tile_SS.lib", fast = "build/rdu_top/views/rdu_tile_FF.lib", typical = "build/rdu_top/views/rdu_tile_TT.lib" }
 
 [[inserted]]

@@ -63,9 +63,126 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
+}
+
+# Clock gates beside their registers
+# The placer puts a gate next to its enable logic, up to 200 um from the
+# registers that it clocks, and the tree below the gate then crossed a band
+# or a channel of the tile array. Each gate moves to the middle of its loads.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lappend gated_nets [$gated_net getName]
+  lassign [centroid $loads] x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+}
+detailed_placement
+
+# Band trees
+# The top's own logic lies in three bands around the tile array. Each band
+# gets a root buffer of its own, fed from the clk port along the band or down
+# the middle column channel, and the builder's tree below it, so that no leaf
+# reaches its registers through a channel between tiles.
+set array_box {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rdu_tile"} {
+    set box [$inst getBBox]
+    set edges [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    if {$array_box eq {}} {
+      set array_box $edges
+    } else {
+      set array_box [list [expr {min([lindex $array_box 0], [lindex $edges 0])}] [expr {min([lindex $array_box 1], [lindex $edges 1])}] \
+        [expr {max([lindex $array_box 2], [lindex $edges 2])}] [expr {max([lindex $array_box 3], [lindex $edges 3])}]]
+    }
+  }
+}
+lassign $array_box array_x0 array_y0 array_x1 array_y1
+
+proc band_of {x y} {
+  global array_x0 array_y0 array_x1 array_y1
+  set distances [dict create west [expr {$x - $array_x0}] north [expr {$array_y1 - $y}] south [expr {$y - $array_y0}]]
+  set nearest west
+  dict for {band distance} $distances {
+    if {$distance < [dict get $distances $nearest]} {
+      set nearest $band
+    }
+  }
+  return $nearest
+}
+
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set band_sinks [dict create west {} north {} south {}]
+foreach iterm [$clock_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend band_sinks [band_of [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] $iterm
+  }
+}
+
+# Feed points, root last. The north band runs under the north macros, the
+# west band between the west macros and the array, and the south feed goes
+# down the channel between tile columns 1 and 2.
+set middle_channel_x [expr {($array_x0 + $array_x1) / 2.0}]
+set north_y [expr {$array_y1 + $band_north_offset}]
+set west_x [expr {$array_x0 - $band_west_offset}]
+set centre_y [expr {($array_y0 + $array_y1) / 2.0}]
+set south_y [expr {$array_y0 / 2.0}]
+set band_feeds [dict create \
+  north [list [list $clock_port_x $north_y]] \
+  west [list [list [expr {($clock_port_x + $west_x) / 2.0}] $north_y] [list $west_x $north_y] \
+    [list $west_x [expr {($north_y + $centre_y) / 2.0}]] [list $west_x $centre_y]] \
+  south [list [list $middle_channel_x [expr {$array_y1 - 100}]] [list $middle_channel_x [expr {$array_y1 - 200}]] \
+    [list $middle_channel_x [expr {$array_y1 - 300}]] [list $middle_channel_x $south_y]]]
+set band_nets {}
+dict for {band feeds} $band_feeds {
+  set driver_net $clock_port_net
+  set index 0
+  foreach location $feeds {
+    set name [expr {$index == [llength $feeds] - 1 ? "band_clock_${band}_root" : "band_clock_${band}_$index"}]
+    set buffer [place_clock_buffer $name $tile_tree_buffer {*}$location]
+    [$buffer findITerm A] connect $driver_net
+    set driver_net [$block findNet ${name}_net]
+    incr index
+  }
+  foreach iterm [dict get $band_sinks $band] {
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
+  lappend band_nets [$driver_net getName]
+  puts "clock: [llength [dict get $band_sinks $band]] sinks in the $band band"
+}
+detailed_placement
+
 # Register and macro trees
+# Only the listed nets get a tree: the band roots, fab_clk and every gated net.
 repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# The names go in as plain words, since a Tcl list braces those with brackets.
+set tree_nets [concat $band_nets [[[$block findBTerm fab_clk] getNet] getName] $gated_nets]
+clock_tree_synthesis -clk_nets [join $tree_nets " "] \
+  -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
   -repair_clock_nets
@@ -133,79 +250,20 @@ detailed_placement
 
 # Latency balance between the tiles and the top's registers
 # The tiles' registers are clocked at the tile pin's arrival plus the tile's
-# own insertion delay, taken from its timing view as the middle of its
-# earliest and latest clock tree paths. Whichever side is early gets a chain
-# of delay buffers at its root, one for every 17 ps or so at SS.
+# own insertion delay, the mean that its views give. Each band is brought to
+# the latest one, and then whichever side is early gets a chain of delay
+# buffers, one for every 17 ps or so at SS.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} {
-      continue
-    }
-    set sum [expr {$sum + [$path arrival]}]
-    incr count
-  }
-  if {$count == 0} {
-    error "no clock arrival at [llength $pins] pins"
-  }
-  return [expr {$sum / $count * 1e12}]
+source flow/top/clock_balance.tcl
+balance_clock_trees $::env(TILE_VIEW_DIR) $delay_buffer $delay_buffer_step {
+  detailed_placement
+  estimate_parasitics -placement
 }
-proc tile_insertion_delay {liberty} {
-  set stream [open $liberty]
-  set text [read $stream]
-  close $stream
-  foreach type {min max} {
-    if {![regexp "timing_type : ${type}_clock_tree_path;.*?cell_rise.*?values\\(\"(\[0-9.\]+)\"" $text -> $type]} {
-      error "$liberty has no ${type}_clock_tree_path"
-    }
-  }
-  return [expr {($min + $max) / 2.0}]
-}
-
-set register_pins {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne "rdu_tile"} {
-    lappend register_pins $pin
-  }
-}
-set register_arrival [mean_arrival $register_pins]
-set tile_pin_arrival [mean_arrival [get_pins u_tile_*/clk]]
-set tile_insertion [tile_insertion_delay $::env(TILE_VIEW_DIR)/rdu_tile_SS.lib]
-set imbalance [expr {$tile_pin_arrival + $tile_insertion - $register_arrival}]
-set delay_buffers [expr {round(abs($imbalance) / $delay_buffer_step)}]
-puts [format "balance: registers %.1f ps, tile pins %.1f ps + tile insertion %.1f ps, %d delay buffers on the %s side" \
-  $register_arrival $tile_pin_arrival $tile_insertion $delay_buffers [expr {$imbalance > 0 ? "register" : "tile"}]]
-
-set delayed_loads {}
-foreach iterm [$clock_port_net getITerms] {
-  set on_tile_tree [expr {[[$iterm getInst] getName] eq "tile_clock_root"}]
-  if {$on_tile_tree == ($imbalance < 0)} {
-    lappend delayed_loads $iterm
-  }
-}
-set port_x [ord::dbu_to_microns [$port_box xMin]]
-set chain_net $clock_port_net
-for {set i 0} {$i < $delay_buffers} {incr i} {
-  set buffer [place_clock_buffer clock_balance_$i $delay_buffer $port_x [expr {$port_y - $tile_tree_root_offset - $i}]]
-  [$buffer findITerm A] connect $chain_net
-  set chain_net [$block findNet clock_balance_${i}_net]
-}
-foreach iterm $delayed_loads {
-  $iterm disconnect
-  $iterm connect $chain_net
-}
-detailed_placement
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-puts [format "balanced: registers %.1f ps, tile pins %.1f ps" [mean_arrival $register_pins] [mean_arrival [get_pins u_tile_*/clk]]]
 
 # Port budgets against the built trees
 # The SDC measures the registers' mean clock arrival only once this is set, so
@@ -244,6 +302,10 @@ report_macro_clock_arrivals $reports/4_cts_macro_clock_pins.txt
 # After the tree, the enable and test-enable nets of clock gates had up to
 # 1.7 ns of slew at SS. scan_en is freed here too, since repair skips a
 # constant net.
+# The trees are kept out of it: repair_design had put the registers of a
+# band root's net behind its own buffers, 360 ps early.
+set clock_nets [clock_tree_nets]
+set_dont_touch $clock_nets
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -252,14 +314,17 @@ estimate_parasitics -placement
 
 # Timing repair
 # scan_en is freed for hold repair, so that the chains' hold paths, which
-# only the shift mode times, are repaired in the same pass.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# only the shift mode times, are repaired in the same pass. Gate cloning is
+# off, because it cloned a band root buffer and took three registers off
+# their tree, 360 ps early.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use_cells
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
+unset_dont_touch $clock_nets
 
 detailed_placement
 optimize_mirroring

@@ -31,6 +31,47 @@ buffer_ports -inputs -outputs
 repair_design
 repair_tie_fanout -separation 2 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
 repair_tie_fanout -separation 2 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
+
+# One tie cell a block
+# Tie fanout repair gave each of the 1,024 write-mask pins of the plane store
+# macros and each of the 768 flag inputs of the north tile row a cell of its
+# own. A tie output has no slew and a block's pins lie along one edge, so one
+# tie cell of each value serves a macro or a tile.
+set block [ord::get_db_block]
+set tie_masters [list [lindex $tie_low_cell 0] [lindex $tie_high_cell 0]]
+set removed_ties 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ni [list [file rootname [file tail $macro_lef]] rdu_tile]} {
+    continue
+  }
+  set kept [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set tie NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal] && [[[$candidate getInst] getMaster] getName] in $tie_masters} {
+        set tie [$candidate getInst]
+      }
+    }
+    if {$tie eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set value [[$tie getMaster] getName]
+    if {![dict exists $kept $value]} {
+      dict set kept $value $net
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [dict get $kept $value]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed_ties
+  }
+}
+puts "ties: $removed_ties tie cells on macro and tile pins removed"
 detailed_placement
 estimate_parasitics -placement
 

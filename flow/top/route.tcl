@@ -25,16 +25,36 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/5_1_grt_before_repair.txt
 report_worst_slack -min -digits 1 >> $reports/5_1_grt_before_repair.txt
 
-# Repair on global-route parasitics
-# scan_en is freed for hold repair, as after the tree.
+# Latency balance on global-route parasitics
+# The balance after the tree counts clock wires on M5, and the routed trees
+# then left the tiles' registers 135 ps after the top's. It is taken again
+# here, with the layers that the router chose.
+# The buffer insertion legalises its cell, which crashes (SIGFPE) unless the
+# detailed placer has run in this session.
+source flow/top/clock_balance.tcl
+detailed_placement
 global_route -start_incremental
+balance_clock_trees $::env(TILE_VIEW_DIR) $delay_buffer $delay_buffer_step {
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+report_clock_skew -setup -scenes slow -digits 1 > $reports/5_1_grt_skew_balanced.txt
+
+# Repair on global-route parasitics
+# scan_en is freed for hold repair, as after the tree. The clock trees are
+# kept out of it, as after the tree.
+set clock_nets [clock_tree_nets]
+set_dont_touch $clock_nets
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use_cells
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch $clock_nets
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt -allow_congestion
 estimate_parasitics -global_routing

@@ -30,7 +30,7 @@ set routing_adjustment 0.25
 # Clock wires are estimated on M5 (19 ohm/um), not at the platform's
 # 51 ohm/um, and routed on M4 to M7.
 set clock_wire_layer M5
-set clock_routing_layers M4-M7
+set clock_routing_layers M6-M7
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16
@@ -40,6 +40,12 @@ set clock_buffer_distance 40
 set rclk_buffer BUFx4_ASAP7_75t_L
 set macro_buffer_offset 3.0
 set macro_buffer_west_limit 40.0
+
+# Band trees
+# Band roots stand in the middle of the north band (under the north macros)
+# and of the west band (between the west macros and the array).
+set band_north_offset 8.5
+set band_west_offset 13.7
 
 # Tile tree and latency balance
 # The branches from the centre detour through a channel between tile rows

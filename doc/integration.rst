@@ -437,8 +437,10 @@ source, and DRC and LVS of the block have not seen inside it.
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure. These are the items
-at the first full pass, with the run that shows each.
+Every miss stands in ``signoff/pending`` with its figure. These are the top's
+items at the first full pass, with the run that shows each. The tile is
+signed off since run tile_eco_2 (SIGNOFF PASS, recorded); its hold, clock
+and utilization items of the first pass are closed.
 
 .. list-table::
    :header-rows: 1
@@ -476,24 +478,7 @@ at the first full pass, with the run that shows each.
      - setup -53.1 ps at SS; hold -45.7 ps at FF, -34.6 ps across tile edges
      - top_route_1
      - no
-   * - tile hold on one scan link
-     - -0.4 ps at FF
-     - tile_route_2
-     - no
-   * - tile clock port skew and slew
-     - 49.0 ps against 47.15 ps at SS; 84.5 ps against 60 ps at TT
-     - tile_route_2
-     - no
-   * - tile utilization
-     - 56.1% against 52%, from hold cells at the port registers
-     - tile_route_2
-     - no
-   * - power ratios
-     - idle 8.1%, partial 33.6%, with the top's own cells only 15.5%
-       annotated
-     - ``make power-figures``
-     - no
-   * - sign-off levels and record
-     - the tile is not PASS; the top's run was not recorded
+   * - sign-off record of the top
+     - the top's run was not recorded
      - top_route_1
      - no

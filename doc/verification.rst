@@ -156,11 +156,13 @@ after sign-off:
        and standard-cell power at TT in OpenROAD with the extracted SPEF. Fails
        under 95% of pins annotated, or on an idle ratio over 15% or a partial
        ratio over 40% of full load.
-     - The idle run given the workload's activity.
+     - The idle run given the workload's activity (fails on the idle ratio
+       alone), and an idle run whose top activity is a SAIF file with three
+       ports and no cells (fails on annotation alone).
 
-The top's own cells get no activity in ``power-figures`` yet: Verilator stops
-with an internal error (V3Localize) when the top's netlist, which it inlines
-into the bench, is traced, so only 16% of the top's pins are annotated and the
-check fails on annotation. The tiles' figures come from each tile's own
-activity with every pin annotated. For the same reason ``power-figures-bad``
-cannot yet show the idle ratio failing alone.
+Verilator traces cells that it inlines into a module only if the line that
+instantiates that module is traced, and tracing the bench's instance of the
+top stops with an internal error (V3Localize). The power build therefore
+wraps the top's netlist, kept as a module of its own, behind a copy of each
+input bit, and removes the wrapper's level from the SAIF files. Every pin of
+the top and of each tile is annotated in all three runs.

@@ -29,3 +29,10 @@ tile_route_2,rdu_tile,final,22.2,0.0,-0.4,0,0,4235,26344,detailed route in 4 ite
 top_route_1,rdu_top,global_route,-15.9,-38.3,-29.1,0,,,,routed tile views; repair on global-route parasitics
 top_route_1,rdu_top,final,-10.3,-10.3,-64.2,0,0,4449,28688,hold from sign-off extraction; tile registers 135 ps after the top registers at SS (flat); 49 slew violations; GDS without error
 tile_eco_1,rdu_tile,eco,,,,,,,,2 leaf buffers and 3 hold cells; detailed route stopped with DRT-1231 after 1.5 hours; not used
+tile_route_3,rdu_tile,cts,4.3,0.0,7.1,,,3787,,hold budgets 18/-28 ps; ICGx5 element gates without trees; leaf buffers on trunks; 285 balance buffers; chains by clock net; 560 hold cells
+tile_route_3,rdu_tile,global_route,-8.5,-47.0,6.7,0,,,,repair on global-route parasitics; 6 more hold cells
+tile_route_3,rdu_tile,final,18.1,0.0,-1.6,0,0,3796,22957,566 hold cells; 49.9% utilization; sign-off 25 pass, one scan link -1.6 ps hold
+tile_eco_2,rdu_tile,eco,16.4,0.0,6.4,0,0,3796,22958,one hold cell; every signal net rerouted from the guides; SIGNOFF PASS (recorded)
+top_cts_5c,rdu_top,global_route,-15.0,-38.3,-61.5,0,,,,band trees; balance at global route; tile insertion 324.8 ps from the views; ties one a macro
+top_cts_5d,rdu_top,global_route,-4.2,-4.2,-53.3,0,,,25769,no gate cloning; trees kept out of repair; 3368 hold cells
+top_cts_5e,rdu_top,global_route,-3.3,-3.3,-32.0,0,,,25427,clock routing layers M6-M7; tile pins 135 ps earlier; 3021 hold cells

@@ -17,60 +17,60 @@ them). Run records are in `runs/`.
 
 ## Status
 
-Both levels have been taken through routing to GDS on the RTL frozen at
-commit `68e48bd` (see RTL freeze in `doc/plan.rst`). Nothing is signed off:
-the open items, each with its figure, are listed in `signoff/pending`. The
-figures below come from the runs named, on the flow of commit `1327905`
-(`afb1fe0` after it only renames the top's clock buffer nets, which the run's
-final database was given by script).
+The tile is signed off: `signoff run` gives SIGNOFF PASS at `rdu_tile` for
+run tile_eco_2 (the routed tile of tile_route_3 after its hold ECO), on the
+flow of commit `a86432d`, and its figures are recorded in `runs/signoff.csv`.
+The top is not signed off. Its open items, each with its figure, are listed
+in `signoff/pending`; the top's figures below are those of its first full run,
+top_route_1, on the tile of that time, until the second full run (top_route_2,
+on the signed-off tile) has been through sign-off. The RTL is the one frozen
+at commit `68e48bd` (see RTL freeze in `doc/plan.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | element updates per cycle | at least 1,024 | 1,024 | bench `+test=workload` |
 | command to flags | at most 14 cycles, equal for all elements | 13, equal | bench `+test=workload` |
-| tile setup (SS) and hold (FF), extracted | 0 | +22.2 ps, -0.4 ps; the timing ECO stopped in routing (DRT-1231), so the routed tile is handed off | tile_route_2, tile_eco_1 |
-| tile sign-off | SIGNOFF PASS | not signed off: 24 checks pass (bench, gate simulation, equivalence, crossings, DRC, LVS, IR, power, coverage, mutants among them); open are hold on one scan link and two clock items, all in `signoff/pending` | tile_route_2 |
-| top setup (SS) and hold (FF), extracted | 0 | sign-off: -14.0 ps setup at SS (one endpoint), -80.2 ps hold at SS and -64.2 ps at FF (265 and 220 endpoints) | top_route_1 |
-| top sign-off | SIGNOFF PASS | not signed off: the first full run passed 22 checks (DRC, LVS, bench, gate simulation, equivalence, RTL, coverage, mutants, routing, placement, grid, macros, power, goals and constraints among them); open are slack, clocks, electrical slew, IR drop (2.02%), levels (the tile is not PASS) and the record, all in `signoff/pending`; structure and crossings failed on entries missing from the configuration, which now has them and passes both (`--only structure,crossings`) | top_route_1 |
-| flat timing, both levels' netlists and SPEF | 0 | -53.1 ps setup at SS, -45.7 ps hold at FF (`make flat-timing`) | top_route_1 |
-| tile cells | estimate 26,000 | 26,344 routed | tile_route_2 |
-| top cells of its own | estimate 16,000 (sign-off's bar 32,000) | 28,688 routed | top_route_1 |
-| tile outline, utilization | near square, 52% | 89.2 x 89.6 um, 56.1% routed (hold cells, see tile_route_2; `make check-utilization`) | tile_route_2 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | tile_eco_2 |
+| tile setup (SS) and hold, sign-off | 0 | +16.4 ps, +4.9 ps | tile_eco_2 |
+| tile clock skew, port register skew (SS), clock slew (TT) | port skew 47.15 ps, slew 60 ps | 43.9 ps, 22.4 ps, 48.4 ps; insertion 273 ps at SS | tile_eco_2 |
+| tile cells, utilization | estimate 26,000; 52% | 22,958; 49.9% in the locked outline of 89.2 x 89.6 um (`make check-utilization`) | tile_eco_2 |
+| tile hold cells | | 567 (3,259 in tile_route_2) | tile_eco_2 |
+| top sign-off | SIGNOFF PASS | not signed off: the first full run passed 22 checks (DRC, LVS, bench, gate simulation, equivalence, coverage, mutants among them); open are slack, clocks, electrical slew, IR drop, levels and the record, all in `signoff/pending` | top_route_1 |
+| top setup (SS) and hold (FF), sign-off | 0 | -14.0 ps setup (one endpoint), -80.2 ps hold at SS and -64.2 ps at FF at the sequencer inputs | top_route_1 |
+| top setup and hold at global route | | -1.0 ps setup, -23.8 ps hold at the sequencer inputs (5,112 hold cells in top_route_1, 3,021 in its trial) | top_route_2, top_cts_5 |
+| top cells of its own | sign-off's bar 32,000 | 28,688 routed, 1,812 of them tie cells (top_route_1); about 40 tie cells left in top_route_2 | top_route_1, top_route_2 |
 | channels between tiles | at most 10 um | 8.05 and 8.09 um | top_place_6 |
-| top outline | the project's | 426.8 x 453.6 um | top_place_6 |
-| SLVT share | at most 28% | 2.95% of 450,192 cells, both levels routed (`make check-slvt`) | tile_route_2, top_route_1 |
-| clock-gated flops | at least 95% | 99.51% (398 of 81,980 flops ungated), final netlists (`make check-gating`) | tile_route_2, top_route_1 |
-| static IR drop | tile 1%, top 2% (3% per rail together) | tile 0.15%, top 2.02% at a west band macro (open) | tile_route_2, top_route_1 |
-| standard-cell power, full load, TT, final netlists and SPEF | | tiles 271.6 mW for 16 copies with every pin annotated; the top's own cells 18.9 mW at default activity, only 15.5% of pins annotated (open); plane store macros 69.3 mW apart, an estimate on their typical-only view | power-figures |
-| idle and partial power ratios | at most 15% and 40% | 8.1% and 33.6% of full load, not yet judged because the top's own cells are not annotated (`make power-figures` fails on that) | power-figures |
-| clock insertion delay and skew at SS, extracted | reported (no limit stated) | tile: mean 361.5 ps, skew 77.5 ps; top's registers: mean 633.1 ps, skew 241.1 ps; tiles' registers in the top: mean 768.1 ps; all: skew 248.8 ps (`make clock-tree-figures`) | tile_route_2, top_route_1 |
-| scan shift through every chain | all chains | tile 4 of 4, top 18 of 18 on the placed databases; top 18 of 18 on the routed databases | check-scan-tile, check-scan-top |
+| top outline | at most 195,000 um2 | 426.8 x 453.6 um (193,600 um2) | top_place_6 |
+| static IR drop | tile 1%, top 2% | tile 0.10%; top 2.02% at a west band macro (open; each macro counts 8.33 mW, see `signoff/pending`) | tile_eco_2, top_route_1 |
+| flat timing, both levels' netlists and SPEF | 0 | -53.1 ps setup at SS, -45.7 ps hold at FF (`make flat-timing`) | top_route_1 |
+| SLVT share | at most 28% | 2.95% of 450,192 cells (`make check-slvt`) | tile_route_2, top_route_1 |
+| clock-gated flops | at least 95% | 99.51% (`make check-gating`) | tile_route_2, top_route_1 |
+| standard-cell power at TT, final netlists and SPEF, every pin annotated | | 297.3 mW full load, 9.6 mW idle, 93.3 mW partial load; plane store macros 69.2 mW apart, an estimate on their typical-only view (`doc/power.rst`) | power run on tile_route_2 and top_route_1 |
+| idle and partial power ratios | at most 15% and 40% | 3.2% and 31.4% | same |
+| scan shift through every chain | all chains | tile 4 of 4 and top 18 of 18 on the routed databases | tile_route_2, top_route_1 |
 
 The bench covers 100% of the tile's lines and branches and 99.5% of the
 top's lines and 99.3% of its branches (sign-off's coverage check, in CI).
 
 Open, with the run that shows each (all listed in `signoff/pending`):
 
-- The top's clock tree. The tile tree is balanced against the top's registers
-  at the tree stage on clock wires estimated on M5; after routing the tiles'
-  registers are clocked 135 ps after the top's at SS in flat timing, so
-  top-to-tile paths miss hold (top_route_1). The balance moves to global
-  route next. A register leaf at the middle of the west edge detours through
-  a channel between tile rows and breaks the slew limits, and leaves of 16
-  sinks give up to 178 ps of clock slew at TT against sign-off's 60 ps
-  (top_route_1, top_cts_4).
-- Hold at the sequencer inputs, whose registers sit on that late leaf, and
-  two single setup misses of 10 to 14 ps at the top.
-- The tile's three small misses (a 0.4 ps hold on one scan link, port skew
-  1.9 ps over its limit, one clock pin at 84.5 ps slew at TT). The timing ECO
-  that mends them stopped in detailed routing (tile_eco_1).
-- The tile's utilization of 56% against 52%, from hold cells at its port
-  registers; a minimum input budget of about 50 ps would remove most of them
-  (tile_route_2).
-- Static IR drop at the top, 2.02% against its 2% share (top_route_1).
-- The power ratios. The tiles' figures are complete, but the top's own cells
-  get no activity from the gate-level runs yet, because Verilator stops with
-  an internal error when the top's netlist is traced.
+- The top's clock tree. Each band of the top's logic now has a tree of its
+  own, and the tiles and the bands are balanced again on global-route
+  parasitics (top_cts_5). The hold misses left at global route are at the
+  sequencer inputs, where setup has about 10 ps and hold repair can add no
+  delay cell; the band balance leans on long chains of delay buffers, whose
+  delay halves from SS to FF, so bands balanced at SS drift apart at FF.
+- The top's sign-off on the signed-off tile (top_route_2), its flat timing
+  and its record.
+- Static IR drop at the top. The grid of top_route_2 read 1.17% in OpenROAD's
+  analysis at sign-off's instance powers; sign-off counts each plane store
+  macro at its Liberty's 4.33 mW plus the locked 4 mW, where the
+  specification counts 4 mW.
+- The hand-off views. `make handoff-compare` shows the Liberty views up to
+  34 ps optimistic at the inputs and 14 ps at the outputs for hold, because
+  `write_timing_model` leaves the derates out of the input checks and writes
+  only the late clock-to-output arc.
+- `make signoff` has not yet been run end to end from a clean checkout.
 
 ## Tools
 
@@ -88,20 +88,42 @@ synthesis, scan insertion, floorplan and placement with the flow's own checks
 or an unconnected supply fail it), synthesizes the top, runs `signoff run
 --early` on the placed tile and on the top's netlist, and holds the placed tile
 to its floorplan and scan targets (`scripts/check_floorplan.tcl`, also shown to
-fail on a bad table). On a clean clone of `1914d45` it passed in 24 minutes
-at 6 threads, with a sign-off run sharing the machine.
+fail on a bad table). On a clean clone of `0adeb85` it passed in 22 minutes
+at 8 threads, with a top run sharing the machine. The top's own floorplan
+check (`make top-check`, 68 targets) needs the placed top, which would add
+about 7 minutes, so it runs in `make signoff` and not in CI.
 
-`make signoff` rebuilds both levels to GDS (the tile with its timing ECO),
-runs `signoff run` at each level and then the project's own checks on the
-final databases: clock-gated and SLVT shares, utilization and channels, the
-four-state reset simulation, the reset synchronizer check, flat timing, clock
-tree figures, the scan shift simulations of both levels and the power figures.
-It takes several hours and runs outside CI. Other targets: `make tile-gds`,
-`make tile-eco-gds`, `make tile-views`, `make top-cts`, `make top-groute`,
-`make top-gds`, each check alone with its `-bad` twin, and the single stages
-listed by `make help`. `THREADS` sets the thread count (default
-8). Each stage leaves a checkpoint in `build/LEVEL/` and runs again only when
-the content of its inputs changes.
+`make -j signoff` builds both levels from a clean checkout to GDS (the tile
+with its hold ECO), signs off each level with `signoff run --record`, writes
+the hand-off views and runs the project's checks on the final databases:
+clock-gated and SLVT shares, utilization and channels, the top's floorplan
+targets, the four-state reset simulation, the reset synchronizer check, flat
+timing, clock tree figures, the scan shift simulations of both levels and the
+power figures. Its stages run in two lanes with fixed thread counts: the
+tile's flow (8 threads), then the tile's sign-off (5) beside the top's flow
+(8), then the top's sign-off (9) beside the hand-off views and the checks (6).
+A stage that fails stops only the stages that need its database, and
+`build/signoff/summary.txt` gives each stage's times and result and both
+verdicts. It has not yet been run end to end; from the stages' own times it
+is expected to take about 7 hours, set by the top's flow and the top's DRC.
+Commit `runs/signoff.csv` after it. `make release` then runs `signoff run
+--release` at both levels on the routed databases without rebuilding them.
+
+`make handoff` writes the views for chip integration into `build/handoff/`
+from the final databases (`HANDOFF_TILE` and `HANDOFF_TOP` name others):
+the GDS of both levels (the top with the tile's layout and the plane store
+macros as black boxes), LEF abstracts with supply pins on M6 (tile) and M9
+(top), Liberty views at SS, TT and FF, netlists with and without supply pins,
+the SPEF of the final extraction, and the SDC by level and mode. They were
+last built from tile_route_2 and top_route_1. `make handoff-compare` holds
+each Liberty view against its netlist and SPEF at the ports and fails today
+(see Status).
+
+Other targets: `make tile-gds`, `make tile-eco-gds`, `make tile-views`,
+`make top-cts`, `make top-groute`, `make top-gds`, each check alone with its
+`-bad` twin, and the single stages listed by `make help`. `THREADS` sets the
+thread count (default 8). Each stage leaves a checkpoint in `build/LEVEL/`
+and runs again only when the content of its inputs changes.
 
 | folder | contents |
 |---|---|

@@ -220,19 +220,35 @@ the earliest and latest paths had read 47 ps below the mean (277.9 against
 324.8 ps at SS for run tile_route_2).
 
 At the top, the tiles' registers and the top's own must be clocked together,
-so each tile pin has to be clocked about 295 ps (the middle of the tile's
-insertion delay) ahead of the top's registers. The tiles get an H-tree of their
-own from the ``clk`` pin: a trunk down the channel between tile columns 1 and 2,
-one branch to each of the other two column channels, a split there for the
-north and south halves and again for each tile row, and a last buffer that
-drives the two tiles on either side of its channel. Every buffer stands in a
-channel between tile columns, because the channels between tile rows are
-covered by the tiles' halos. The top's registers, clock gates and the plane
-store read clocks (each behind a buffer of its own) get the tree builder's
-tree. The flow then compares the registers' mean arrival with the tile pins'
-arrival plus the tile's insertion delay, and puts a chain of delay buffers at
-the root of the earlier side. The write clocks of the plane store stay on the
-``fab_clk`` tree with the fabric registers.
+so each tile pin has to be clocked the tile's mean insertion delay (269.5 ps at
+SS for run tile_eco_2, written beside its views) ahead of the top's
+registers. The tiles get an H-tree of their own from the ``clk`` pin: a trunk
+down the channel between tile columns 1 and 2, one branch to each of the other
+two column channels, a split there for the north and south halves and again
+for each tile row, and a last buffer that drives the two tiles on either side
+of its channel. Every buffer stands in a channel between tile columns,
+because the channels between tile rows are covered by the tiles' halos.
+
+The top's own logic lies in three bands around the array, and each band gets
+a root buffer of its own: the north band's under the north macros, the west
+band's between the west macros and the array, fed along the north band, and
+the south band's fed down the middle column channel, with a BUFx24 about
+every 100 um. Every clock gate is first moved to the middle of the registers
+that it clocks, and the tree builder then makes trees only below the band
+roots, below ``fab_clk`` and below each gate, so that no leaf crosses the
+array. Each plane store read clock stands behind a buffer of its own as a
+register-like sink of its band, and the write clocks stay on the ``fab_clk``
+tree with the fabric registers. All clock nets are routed on M6 and M7, which
+made the tile tree 135 ps faster than on M4 to M7 (run top_cts_5).
+
+The flow balances the trees twice, after the tree on clock wires estimated on
+M5 and again on global-route parasitics: each band is brought to the latest
+band with delay buffers at its root, and then the registers' mean arrival and
+the tile pins' arrival plus the tile's insertion delay are brought together
+by a chain of delay buffers at the root of the earlier side. Note that a chain
+of buffers halves its delay from SS to FF while a wire does not, so bands
+balanced at SS through long chains drift apart at FF; matched feeds are the
+better cure and remain to be done (see ``signoff/pending``).
 
 Floorplan
 ---------

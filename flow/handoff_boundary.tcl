@@ -133,6 +133,8 @@ proc boundary {} {
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
+    # The views are written with a 50 ps edge at the clk pin.
+    set_input_transition 50 [get_ports clk]
     read_spef $spef
 
     # Reference arrivals, one line a clock: name, late and early in ps

@@ -43,11 +43,14 @@ balance_clock_trees $::env(TILE_VIEW_DIR) $delay_buffer $delay_buffer_step {
 report_clock_skew -setup -scenes slow -digits 1 > $reports/5_1_grt_skew_balanced.txt
 
 # Repair on global-route parasitics
-# scan_en is freed for hold repair, as after the tree. The clock trees are
-# kept out of it, as after the tree.
+# scan_en is freed for the electrical and hold repairs, as after the tree,
+# since repair_design skips a constant net and left clock gate enables at up
+# to 337 ps of slew. The clock trees are kept out of it, as after the tree.
 set clock_nets [clock_tree_nets]
 set_dont_touch $clock_nets
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells

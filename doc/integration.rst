@@ -89,7 +89,8 @@ and 2% at the top, because the drops of the two levels add.
      - Worst point at the top
    * - VDD
      - 0.15% (1.06 mV)
-     - 2.02% (14.2 mV), open
+     - 2.02% (14.2 mV); 1.04% (7.3 mV) in top_route_2 with the grid of M8 and M9
+       straps every 10 um
      - macro ``g_ram[1]`` at (6.34, 333.94) in the west band
    * - VSS
      - 0.14% (0.98 mV)
@@ -438,9 +439,10 @@ Open items
 ----------
 
 Every miss stands in ``signoff/pending`` with its figure. These are the top's
-items at the first full pass, with the run that shows each. The tile is
-signed off since run tile_eco_2 (SIGNOFF PASS, recorded); its hold, clock
-and utilization items of the first pass are closed.
+items after its second full run, top_route_2, on the signed-off tile (sign-off
+of slack, clocks, electrical and IR drop only). The tile is signed off since
+run tile_eco_2 (SIGNOFF PASS, recorded). Other figures on this page are from
+the first full pass unless a run is named.
 
 .. list-table::
    :header-rows: 1
@@ -449,36 +451,31 @@ and utilization items of the first pass are closed.
      - Figure
      - Run
      - Seen at the chip
-   * - top hold at the sequencer inputs
-     - -80.2 ps at SS, -64.2 ps at FF, 265 and 220 endpoints
-     - top_route_1
-     - yes, at the west-edge inputs
-   * - top setup
-     - -14.0 ps from ``g_ram[4]`` read data, one endpoint; ``seq_error``
-       output -10.2 ps at SS
-     - top_route_1
-     - ``seq_error`` only
+   * - top setup at the sequencer inputs
+     - -72.3 ps at SS, 57 endpoints
+     - top_route_2
+     - yes, in the sequencer budgets on the west edge
+   * - top hold on scan links
+     - -10.2 ps at FF, 9 endpoints
+     - top_route_2
+     - no
    * - top clock port skew
-     - 75.4 ps at SS against 47.15 ps, 17 of 1,106 port registers
-     - top_route_1
+     - 127.0 ps at SS against 47.15 ps, 69 of 1,106 port registers
+     - top_route_2
      - in the port budgets
    * - top clock slew
-     - 178 ps at TT against 60 ps, 201 of 6,748 clock pins
-     - top_route_1
+     - 133.8 ps at TT against 60 ps, 183 of 6,748 clock pins
+     - top_route_2
      - no
    * - top slew on other pins
-     - 402 ps at SS against 320 ps, 49 pins on the same leaf
-     - top_route_1
+     - 343 ps at SS against 320 ps, 2 pins
+     - top_route_2
      - no
-   * - top IR drop on VDD
-     - 2.02% against 2%, at ``g_ram[1]``
-     - top_route_1
-     - yes, in the feed of the west straps
-   * - flat timing inside the top and across tile edges
-     - setup -53.1 ps at SS; hold -45.7 ps at FF, -34.6 ps across tile edges
-     - top_route_1
+   * - flat timing inside the top
+     - setup -79.0 ps at SS; hold -10.2 ps at FF, -6.2 ps across tile edges
+     - top_route_2
      - no
    * - sign-off record of the top
-     - the top's run was not recorded
-     - top_route_1
+     - no full recording run yet
+     - top_route_2
      - no

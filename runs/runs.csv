@@ -36,3 +36,5 @@ tile_eco_2,rdu_tile,eco,16.4,0.0,6.4,0,0,3796,22958,one hold cell; every signal 
 top_cts_5c,rdu_top,global_route,-15.0,-38.3,-61.5,0,,,,band trees; balance at global route; tile insertion 324.8 ps from the views; ties one a macro
 top_cts_5d,rdu_top,global_route,-4.2,-4.2,-53.3,0,,,25769,no gate cloning; trees kept out of repair; 3368 hold cells
 top_cts_5e,rdu_top,global_route,-3.3,-3.3,-32.0,0,,,25427,clock routing layers M6-M7; tile pins 135 ps earlier; 3021 hold cells
+top_route_2,rdu_top,global_route,-1.0,-1.0,-23.8,0,,,,band trees on the signed-off tile; clock on M6-M7; new grid; ties one a block
+top_route_2,rdu_top,final,-72.3,-1670,-10.2,0,0,,25056,sign-off of slack/clocks/electrical/ir only; setup at the sequencer inputs; IR 1.04%; 3380 hold cells; 40 ties

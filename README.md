@@ -8,7 +8,7 @@ channel array. It is hardened on ASAP7 as one top partition (`rdu_top`) over
 sixteen identical tiles (`rdu_tile`) of 8 x 8 elements, with a plane store of
 16 two-clock SRAM macros written over AXI4-Stream and configured over AHB-Lite.
 
-![rdu_top after placement, run top_place_6](doc/top_layout_small.png)
+![rdu_top after routing, run top_route_2](doc/top_layout_small.png)
 
 The specification is in `doc/plan.rst` (element, pipeline, clocking,
 floorplan, budgets), `doc/interface.rst` (ports, registers and every rule at
@@ -20,11 +20,13 @@ them). Run records are in `runs/`.
 The tile is signed off: `signoff run` gives SIGNOFF PASS at `rdu_tile` for
 run tile_eco_2 (the routed tile of tile_route_3 after its hold ECO), on the
 flow of commit `a86432d`, and its figures are recorded in `runs/signoff.csv`.
-The top is not signed off. Its open items, each with its figure, are listed
-in `signoff/pending`; the top's figures below are those of its first full run,
-top_route_1, on the tile of that time, until the second full run (top_route_2,
-on the signed-off tile) has been through sign-off. The RTL is the one frozen
-at commit `68e48bd` (see RTL freeze in `doc/plan.rst`).
+The top is not signed off. Its second full run, top_route_2, on the signed-off
+tile and the flow of commit `a86432d` (see `runs/top_route_2.rst` for the
+views it was signed off with), went through sign-off of slack, clocks,
+electrical and IR drop only; its open items, each with its figure, are listed
+in `signoff/pending`. Figures of checks not run on top_route_2 are from the
+first full run, top_route_1. The RTL is the one frozen at commit `68e48bd`
+(see RTL freeze in `doc/plan.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,49 +37,39 @@ at commit `68e48bd` (see RTL freeze in `doc/plan.rst`).
 | tile clock skew, port register skew (SS), clock slew (TT) | port skew 47.15 ps, slew 60 ps | 43.9 ps, 22.4 ps, 48.4 ps; insertion 273 ps at SS | tile_eco_2 |
 | tile cells, utilization | estimate 26,000; 52% | 22,958; 49.9% in the locked outline of 89.2 x 89.6 um (`make check-utilization`) | tile_eco_2 |
 | tile hold cells | | 567 (3,259 in tile_route_2) | tile_eco_2 |
-| top sign-off | SIGNOFF PASS | not signed off: the first full run passed 22 checks (DRC, LVS, bench, gate simulation, equivalence, coverage, mutants among them); open are slack, clocks, electrical slew, IR drop, levels and the record, all in `signoff/pending` | top_route_1 |
-| top setup (SS) and hold (FF), sign-off | 0 | -14.0 ps setup (one endpoint), -80.2 ps hold at SS and -64.2 ps at FF at the sequencer inputs | top_route_1 |
-| top setup and hold at global route | | -1.0 ps setup, -23.8 ps hold at the sequencer inputs (5,112 hold cells in top_route_1, 3,021 in its trial) | top_route_2, top_cts_5 |
-| top cells of its own | sign-off's bar 32,000 | 28,688 routed, 1,812 of them tie cells (top_route_1); about 40 tie cells left in top_route_2 | top_route_1, top_route_2 |
+| top sign-off | SIGNOFF PASS | not signed off. top_route_2, checks run: slack, clocks and electrical open, IR drop passes; top_route_1 passed 22 checks of a full run (DRC, LVS, bench, gate simulation, equivalence, coverage, mutants among them) | top_route_2, top_route_1 |
+| top setup (SS) and hold, sign-off | 0 | -72.3 ps setup at the sequencer inputs (57 endpoints); hold -10.2 ps at FF on 9 scan links (-80.2 ps at SS and -64.2 ps at FF in top_route_1) | top_route_2 |
+| top port register skew (SS), clock slew (TT) | 47.15 ps, 60 ps | 127.0 ps (69 of 1,106 registers), 133.8 ps (183 of 6,748 pins) | top_route_2 |
+| top cells of its own | sign-off's bar 32,000 | 25,056 routed, 3,380 hold cells and 40 tie cells (28,688, 5,112 and 1,812 in top_route_1) | top_route_2 |
+| clock insertion at SS, mean (skew) | reported | top's registers 642.5 ps (238.4 ps), tiles' registers 648.5 ps (59.4 ps), tile alone 299.2 ps (43.6 ps) (`make clock-tree-figures`) | top_route_2 over tile_eco_2 |
 | channels between tiles | at most 10 um | 8.05 and 8.09 um | top_place_6 |
 | top outline | at most 195,000 um2 | 426.8 x 453.6 um (193,600 um2) | top_place_6 |
-| static IR drop | tile 1%, top 2% | tile 0.10%; top 2.02% at a west band macro (open; each macro counts 8.33 mW, see `signoff/pending`) | tile_eco_2, top_route_1 |
-| flat timing, both levels' netlists and SPEF | 0 | -53.1 ps setup at SS, -45.7 ps hold at FF (`make flat-timing`) | top_route_1 |
+| static IR drop | tile 1%, top 2% | tile 0.10%; top 1.04% (2.02% in top_route_1), with each macro counted at 8.33 mW (see `signoff/pending`) | tile_eco_2, top_route_2 |
+| flat timing, both levels' netlists and SPEF | 0 | -79.0 ps setup at SS inside the top (the sequencer inputs), -10.2 ps hold at FF; across tile edges +38.1 ps setup and -6.2 ps hold (`make flat-timing`) | top_route_2 over tile_eco_2 |
 | SLVT share | at most 28% | 2.95% of 450,192 cells (`make check-slvt`) | tile_route_2, top_route_1 |
 | clock-gated flops | at least 95% | 99.51% (`make check-gating`) | tile_route_2, top_route_1 |
 | standard-cell power at TT, final netlists and SPEF, every pin annotated | | 297.3 mW full load, 9.6 mW idle, 93.3 mW partial load; plane store macros 69.2 mW apart, an estimate on their typical-only view (`doc/power.rst`) | power run on tile_route_2 and top_route_1 |
 | idle and partial power ratios | at most 15% and 40% | 3.2% and 31.4% | same |
-| scan shift through every chain | all chains | tile 4 of 4 and top 18 of 18 on the routed databases | tile_route_2, top_route_1 |
+| scan shift through every chain | all chains | tile 4 of 4 and top 18 of 18 on the routed databases | tile_eco_2, top_route_2 |
 
 The bench covers 100% of the tile's lines and branches and 99.5% of the
 top's lines and 99.3% of its branches (sign-off's coverage check, in CI).
 
 Open, with the run that shows each (all listed in `signoff/pending`):
 
-- The top's clock tree. Each band of the top's logic now has a tree of its
-  own, and the tiles and the bands are balanced again on global-route
-  parasitics (top_cts_5). The hold misses left at global route are at the
-  sequencer inputs, where setup has about 10 ps and hold repair can add no
-  delay cell; the band balance leans on long chains of delay buffers, whose
-  delay halves from SS to FF, so bands balanced at SS drift apart at FF.
-- The top's sign-off on the signed-off tile (top_route_2), its flat timing
-  and its record.
-- Static IR drop at the top. The grid of top_route_2 read 1.17% in OpenROAD's
-  analysis at sign-off's instance powers; sign-off counts each plane store
-  macro at its Liberty's 4.33 mW plus the locked 4 mW, where the
-  specification counts 4 mW.
-- The hand-off views. `make handoff-compare` shows the Liberty views up to
-  34 ps optimistic at the inputs and 14 ps at the outputs for hold, because
-  `write_timing_model` leaves the derates out of the input checks and writes
-  only the late clock-to-output arc.
+- The top's clock balance across corners. The bands were balanced at SS, and
+  the north band reached the others through a chain of delay buffers, whose
+  delay halves from SS to FF while the west and south feeds are mostly wire.
+  The slot control registers are therefore early at SS and late at FF against
+  the mean arrival that the sequencer budgets count from: setup -72.3 ps at
+  the sequencer inputs, port register skew 127 ps (top_route_2). Feeds of
+  matched make-up are the next step.
+- Clock pins over 60 ps at TT in one skew stage (133.8 ps), two slew
+  violations, and hold on nine scan links of the top (top_route_2).
+- A full sign-off run of the top on the signed-off tile, recorded, and
+  `make handoff-compare` on the final databases with the views that now
+  carry OCV.
 - `make signoff` has not yet been run end to end from a clean checkout.
-
-## Tools
-
-The project needs these installed tools: `signoff` (the project's sign-off,
-configured in `signoff/`), Yosys with its built-in `read_slang`, OpenROAD,
-Verilator 5, Icarus Verilog, KLayout, and the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, read where it lies.
 
 ## Build and test
 
@@ -116,8 +108,12 @@ macros as black boxes), LEF abstracts with supply pins on M6 (tile) and M9
 (top), Liberty views at SS, TT and FF, netlists with and without supply pins,
 the SPEF of the final extraction, and the SDC by level and mode. They were
 last built from tile_route_2 and top_route_1. `make handoff-compare` holds
-each Liberty view against its netlist and SPEF at the ports and fails today
-(see Status).
+each Liberty view against its netlist and SPEF at the ports, within 5 ps. The
+views are written by `write_timing_model` and then corrected in the same
+session, since the model leaves the derates out of the input checks and writes
+only the late clock-to-output arc; in trial runs on tile_eco_2 and
+top_route_1 the corrected views agreed with the netlists within 3 ps, and the
+target has yet to be run on the final databases.
 
 Other targets: `make tile-gds`, `make tile-eco-gds`, `make tile-views`,
 `make top-cts`, `make top-groute`, `make top-gds`, each check alone with its

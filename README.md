@@ -66,9 +66,7 @@ Open, with the run that shows each (all listed in `signoff/pending`):
   matched make-up are the next step.
 - Clock pins over 60 ps at TT in one skew stage (133.8 ps), two slew
   violations, and hold on nine scan links of the top (top_route_2).
-- A full sign-off run of the top on the signed-off tile, recorded, and
-  `make handoff-compare` on the final databases with the views that now
-  carry OCV.
+- A full sign-off run of the top on the signed-off tile, recorded.
 - `make signoff` has not yet been run end to end from a clean checkout.
 
 ## Build and test
@@ -107,13 +105,12 @@ the GDS of both levels (the top with the tile's layout and the plane store
 macros as black boxes), LEF abstracts with supply pins on M6 (tile) and M9
 (top), Liberty views at SS, TT and FF, netlists with and without supply pins,
 the SPEF of the final extraction, and the SDC by level and mode. They were
-last built from tile_route_2 and top_route_1. `make handoff-compare` holds
-each Liberty view against its netlist and SPEF at the ports, within 5 ps. The
-views are written by `write_timing_model` and then corrected in the same
-session, since the model leaves the derates out of the input checks and writes
-only the late clock-to-output arc; in trial runs on tile_eco_2 and
-top_route_1 the corrected views agreed with the netlists within 3 ps, and the
-target has yet to be run on the final databases.
+last built from tile_eco_2 and top_route_2 (run handoff_1). `make
+handoff-compare` holds each Liberty view against its netlist and SPEF at the
+ports, within 5 ps. The views are written by `write_timing_model` and then
+corrected in the same session, since the model leaves the derates out of the
+input checks and writes only the late clock-to-output arc; in handoff_1 both
+levels agreed within 2.9 ps.
 
 Other targets: `make tile-gds`, `make tile-eco-gds`, `make tile-views`,
 `make top-cts`, `make top-groute`, `make top-gds`, each check alone with its

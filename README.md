@@ -78,8 +78,8 @@ synthesis, scan insertion, floorplan and placement with the flow's own checks
 or an unconnected supply fail it), synthesizes the top, runs `signoff run
 --early` on the placed tile and on the top's netlist, and holds the placed tile
 to its floorplan and scan targets (`scripts/check_floorplan.tcl`, also shown to
-fail on a bad table). On a clean clone of `0adeb85` it passed in 22 minutes
-at 8 threads, with a top run sharing the machine. The top's own floorplan
+fail on a bad table). On a clean clone of `9898fe0` it passed in 19 minutes
+at 8 threads, with other runs sharing the machine. The top's own floorplan
 check (`make top-check`, 68 targets) needs the placed top, which would add
 about 7 minutes, so it runs in `make signoff` and not in CI.
 

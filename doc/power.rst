@@ -17,12 +17,12 @@ Source
    * - Item
      - Source
    * - tile netlist and SPEF
-     - run tile_route_2 (``6_final.v``, ``6_final.spef``)
+     - run tile_eco_2, the signed-off tile (``7_eco.v``, ``7_eco.spef``)
    * - top netlist and SPEF, tile views
-     - run top_route_1 (``6_final.v``, ``6_final.spef``, ``views/rdu_tile.lef``
+     - run top_route_2 (``6_final.v``, ``6_final.spef``, ``views/rdu_tile.lef``
        and ``views/rdu_tile_TT.lib``)
    * - flow, bench and scripts
-     - commit ``61c8766``
+     - commit ``5a6a8ed``
    * - corner
      - TT: the kit's TT NLDM libraries (RVT, LVT, SLVT) at 0.7 V and 25 C;
        ``clk`` at 943 ps, ``fab_clk`` at 2.0 ns, propagated clocks
@@ -34,8 +34,8 @@ Source
        987, 774 and 985 cycles of ``clk``. Each run passes the bench's checks
        on the netlists.
    * - annotation
-     - 100% in every run at both levels: 104,610 of 104,610 pins of the top,
-       and 91,492 of 91,492 pins in each of the sixteen tiles, each tile with
+     - 100% in every run at both levels: 99,118 of 99,118 pins of the top,
+       and 84,720 of 84,720 pins in each of the sixteen tiles, each tile with
        its own activity. The check fails under 95% in any run at either level.
 
 Figures
@@ -55,17 +55,17 @@ the tile's netlist and SPEF with that instance's activity.
      - Idle
      - Partial load
    * - top's own cells
-     - 25.74
-     - 4.84
-     - 14.74
+     - 24.41
+     - 3.83
+     - 13.57
    * - tiles, 16 instances
-     - 271.56
-     - 4.71
-     - 78.58
+     - 242.65
+     - 1.39
+     - 71.98
    * - total
-     - 297.30
-     - 9.55
-     - 93.32
+     - 267.06
+     - 5.21
+     - 85.54
 
 .. list-table::
    :header-rows: 1
@@ -76,20 +76,23 @@ the tile's netlist and SPEF with that instance's activity.
      - Result
    * - idle
      - at most 15%
-     - 3.2%
+     - 2.0%
      - within the limit
    * - partial load
      - at most 40%
-     - 31.4%
+     - 32.0%
      - within the limit
 
-Of the full load, 181.0 mW is internal power, 115.7 mW switching power and
-0.6 mW leakage. Each tile draws 16.8 to 17.2 mW at full load and 0.29 mW at
+Of the full load, 157.6 mW is internal power, 109.0 mW switching power and
+0.5 mW leakage. Each tile draws 15.0 to 15.4 mW at full load and 0.09 mW at
 idle. In the partial run the two slots step in two cycles of every four, and
 the quarter aperture (rows and columns 8 to 23) covers the four middle tiles,
-which draw 10.8 to 10.9 mW each; the other twelve draw 2.8 to 3.1 mW each,
+which draw 9.8 to 9.9 mW each; the other twelve draw 2.6 to 2.9 mW each,
 because their input registers still load and pass the terms and tags east and
-south on every step.
+south on every step. On the first routed databases (tile_route_2 and
+top_route_1) the same runs gave 297.3, 9.6 and 93.3 mW, so the signed-off
+tile's clock tree, with no buffers below the element gates and a fifth of the
+hold cells, saved 30 mW at full load and 4 mW at idle.
 
 Plane store macros
 ------------------

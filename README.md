@@ -48,8 +48,8 @@ first full run, top_route_1. The RTL is the one frozen at commit `68e48bd`
 | flat timing, both levels' netlists and SPEF | 0 | -79.0 ps setup at SS inside the top (the sequencer inputs), -10.2 ps hold at FF; across tile edges +38.1 ps setup and -6.2 ps hold (`make flat-timing`) | top_route_2 over tile_eco_2 |
 | SLVT share | at most 28% | 2.95% of 450,192 cells (`make check-slvt`) | tile_route_2, top_route_1 |
 | clock-gated flops | at least 95% | 99.51% (`make check-gating`) | tile_route_2, top_route_1 |
-| standard-cell power at TT, final netlists and SPEF, every pin annotated | | 297.3 mW full load, 9.6 mW idle, 93.3 mW partial load; plane store macros 69.2 mW apart, an estimate on their typical-only view (`doc/power.rst`) | power run on tile_route_2 and top_route_1 |
-| idle and partial power ratios | at most 15% and 40% | 3.2% and 31.4% | same |
+| standard-cell power at TT, final netlists and SPEF, every pin annotated | | 267.1 mW full load, 5.2 mW idle, 85.5 mW partial load; plane store macros 69.2 mW apart, an estimate on their typical-only view (`doc/power.rst`) | tile_eco_2, top_route_2 |
+| idle and partial power ratios | at most 15% and 40% | 2.0% and 32.0% (`make power-figures`) | tile_eco_2, top_route_2 |
 | scan shift through every chain | all chains | tile 4 of 4 and top 18 of 18 on the routed databases | tile_eco_2, top_route_2 |
 
 The bench covers 100% of the tile's lines and branches and 99.5% of the

@@ -241,14 +241,31 @@ register-like sink of its band, and the write clocks stay on the ``fab_clk``
 tree with the fabric registers. All clock nets are routed on M6 and M7, which
 made the tile tree 135 ps faster than on M4 to M7 (run top_cts_5).
 
+The builder's H-tree on a band 128 um long and 13 um high put leaf buffers up
+to 105 um from their registers, and a gate whose registers lie in two bands
+stood 40 um from the root of its own tree. So every buffer of the ``clk``
+trees, and every gate, is moved to the middle of its loads after the tree is
+built, the leaves first, and long clock wires are repaired only then.
+
 The flow balances the trees twice, after the tree on clock wires estimated on
-M5 and again on global-route parasitics: each band is brought to the latest
-band with delay buffers at its root, and then the registers' mean arrival and
-the tile pins' arrival plus the tile's insertion delay are brought together
-by a chain of delay buffers at the root of the earlier side. Note that a chain
-of buffers halves its delay from SS to FF while a wire does not, so bands
-balanced at SS through long chains drift apart at FF; matched feeds are the
-better cure and remain to be done (see ``signoff/pending``).
+M5 and again on global-route parasitics. The unit of the balance is a group
+of registers that one delay point moves together: the registers behind one
+clock gate (delayed at the gate's clock pin), the registers without a gate on
+one net of a band tree (delayed as a set of load pins), and each plane store
+macro's read or write clock. A gate and its tree add 40 to 90 ps at SS, so
+the registers without a gate, among them most of the sequencer's port
+registers, were the earliest. First the band roots are delayed so that each
+band's median register is clocked with the latest band's. Then every group,
+and the tiles' registers (the tile pin's arrival plus the tile's mean
+insertion delay), is brought to one target with delay buffers at its delay
+point. The target is the later of the tiles' registers and the arrival below
+which 95% of the top's registers lie. A buffer chain changes its delay from SS
+to FF less than a tree with its gate and wires does, so a group balanced at
+SS alone was 29 ps late at FF, where the sequencer's inputs then met hold only
+by breaking setup. Each group therefore gets the mean of the buffer counts
+that SS and FF ask for. ``fab_clk`` gets the same balance, after the builder's
+own chain of delay buffers in front of its ungated registers, which left them
+240 ps behind the gated ones, is tapped earlier.
 
 Floorplan
 ---------

@@ -38,3 +38,4 @@ top_cts_5d,rdu_top,global_route,-4.2,-4.2,-53.3,0,,,25769,no gate cloning; trees
 top_cts_5e,rdu_top,global_route,-3.3,-3.3,-32.0,0,,,25427,clock routing layers M6-M7; tile pins 135 ps earlier; 3021 hold cells
 top_route_2,rdu_top,global_route,-1.0,-1.0,-23.8,0,,,,band trees on the signed-off tile; clock on M6-M7; new grid; ties one a block
 top_route_2,rdu_top,final,-72.3,-1670,-10.2,0,0,,25056,sign-off of slack/clocks/electrical/ir only; setup at the sequencer inputs; IR 1.04%; 3380 hold cells; 40 ties
+top_cts_6,rdu_top,cts,-4.2,-4.3,-5.9,,,,26702,clk groups within 633.7-705.0 ps at SS and 409.6-473.8 at FF; fab_clk chain tapped; plain hold buffers first (4523)

@@ -184,8 +184,15 @@ set tree_nets [concat $band_nets [[[$block findBTerm fab_clk] getNet] getName] $
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
-  -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance
+
+# Tree buffers beside their loads, then long clock wires repaired
+# The wires are repaired only once the buffers stand where they drive.
+source flow/top/clock_balance.tcl
+recentre_clock_buffers
+detailed_placement
+repair_clock_nets
+detailed_placement
 
 # Tile tree
 # An H-tree from the clk port to the sixteen tile clock pins, which sit at
@@ -249,21 +256,34 @@ foreach iterm $tile_clock_pins {
 detailed_placement
 
 # Latency balance between the tiles and the top's registers
-# The tiles' registers are clocked at the tile pin's arrival plus the tile's
-# own insertion delay, the mean that its views give. Each band is brought to
-# the latest one, and then whichever side is early gets a chain of delay
-# buffers, one for every 17 ps or so at SS.
+# The band roots are first brought level, and then each group of registers
+# (behind one clock gate, or on one net of a band tree) and the tile tree
+# are brought to one target with delay buffers, one for every 17 ps or so at
+# SS. The groups' own trees differ by up to 90 ps, as the registers directly
+# on a band tree have no gate and no tree below it, so a balance by band
+# left the sequencer's registers up to 90 ps early.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
-source flow/top/clock_balance.tcl
-balance_clock_trees $::env(TILE_VIEW_DIR) $delay_buffer $delay_buffer_step {
+balance_band_roots $delay_buffer $delay_buffer_step {
   detailed_placement
   estimate_parasitics -placement
 }
+balance_clock_groups clk $::env(TILE_VIEW_DIR) $delay_buffer $delay_buffer_steps {
+  detailed_placement
+  estimate_parasitics -placement
+} $reports/4_cts_clock_groups.txt
+
+# fab_clk, whose own builder's chain is tapped first
+trim_delay_chain fab_clk $fab_chain_step
+estimate_parasitics -placement
+balance_clock_groups fab_clk $::env(TILE_VIEW_DIR) $delay_buffer $delay_buffer_steps {
+  detailed_placement
+  estimate_parasitics -placement
+} $reports/4_cts_fab_clock_groups.txt
 
 # Port budgets against the built trees
 # The SDC measures the registers' mean clock arrival only once this is set, so
@@ -319,6 +339,7 @@ estimate_parasitics -placement
 # their tree, 360 ps early.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use_cells

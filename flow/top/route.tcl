@@ -7,6 +7,8 @@ set reports $top_dir/reports
 
 read_corner_liberty $::env(TILE_VIEW_DIR)
 read_db $top_dir/4_cts.odb
+source flow/top/clock_balance.tcl
+remove_unloaded_clock_buffers
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -28,17 +30,18 @@ report_worst_slack -min -digits 1 >> $reports/5_1_grt_before_repair.txt
 # Latency balance on global-route parasitics
 # The balance after the tree counts clock wires on M5, and the routed trees
 # then left the tiles' registers 135 ps after the top's. It is taken again
-# here, with the layers that the router chose.
+# here, group by group, with the layers that the router chose.
 # The buffer insertion legalises its cell, which crashes (SIGFPE) unless the
 # detailed placer has run in this session.
-source flow/top/clock_balance.tcl
 detailed_placement
 global_route -start_incremental
-balance_clock_trees $::env(TILE_VIEW_DIR) $delay_buffer $delay_buffer_step {
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  global_route -start_incremental
+foreach clock {clk fab_clk} {
+  balance_clock_groups $clock $::env(TILE_VIEW_DIR) $delay_buffer $delay_buffer_steps {
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } $reports/5_1_grt_${clock}_groups.txt
 }
 report_clock_skew -setup -scenes slow -digits 1 > $reports/5_1_grt_skew_balanced.txt
 
@@ -53,6 +56,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use_cells

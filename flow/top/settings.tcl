@@ -56,9 +56,17 @@ set tile_tree_buffer BUFx24_ASAP7_75t_L
 set tile_tree_root_offset 8.0
 set delay_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer_step 17.0
+# In a chain, each adds about 15 ps at SS and 10.3 ps at FF.
+set delay_buffer_steps {slow 15.0 fast 10.3}
+# The builder's own delay buffers on fab_clk add about 15 ps each at SS.
+set fab_chain_step 15.0
 
 # Timing repair after the tree
 set setup_margin 5
 set hold_margin 8
+# Hold is repaired with plain buffers first. A hold cell adds about 2.7 times
+# its FF delay at SS, so on the sequencer inputs, whose setup and hold both
+# carry the derates of the whole tree, the repair gave up with them (-30 ps);
+# plain buffers left -3.6 ps. The hold cells serve what is left.
 set hold_cells {HB*xp67_ASAP7_75t_*}
 set hold_buffer_percent 20

@@ -8,8 +8,10 @@ YOSYS ?= yosys
 BUILD := build
 PLATFORM_TCL := flow/platform.tcl
 
-# The tile as handed off: the routed tile after its hold ECO (make tile-eco-gds)
+# Both levels as handed off: each routed database after its timing ECO
+# (make tile-eco-gds, make top-eco-gds)
 TILE_FINAL := $(BUILD)/rdu_tile/7_eco
+TOP_FINAL := $(BUILD)/rdu_top/7_eco
 
 export THREADS FLOW_HOME PYTHON_EXE
 

@@ -3,8 +3,8 @@
 FLAT_DIR := $(BUILD)/flat
 FLAT_TILE_NETLIST ?= $(TILE_FINAL).v
 FLAT_TILE_SPEF ?= $(TILE_FINAL).spef
-FLAT_TOP_NETLIST ?= $(BUILD)/rdu_top/6_final.v
-FLAT_TOP_SPEF ?= $(BUILD)/rdu_top/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_FINAL).v
+FLAT_TOP_SPEF ?= $(TOP_FINAL).spef
 FLAT_SDC ?= constraints/rdu_top.func.sdc
 FLAT_TILE_SDC ?= constraints/rdu_tile.func.sdc
 FLAT_LIMITS ?= signoff/rdu_tile.limits.toml signoff/rdu_top.limits.toml

@@ -7,7 +7,7 @@ HANDOFF_STAMPS := $(HANDOFF_DIR)/stamps
 
 # Final databases, by their common name (.odb, .v, .spef, .gds)
 HANDOFF_TILE ?= $(TILE_FINAL)
-HANDOFF_TOP ?= $(BUILD)/rdu_top/6_final
+HANDOFF_TOP ?= $(TOP_FINAL)
 HANDOFF_TILE_DB ?= $(HANDOFF_TILE).odb
 HANDOFF_TILE_NETLIST ?= $(HANDOFF_TILE).v
 HANDOFF_TILE_SPEF ?= $(HANDOFF_TILE).spef

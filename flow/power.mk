@@ -7,8 +7,8 @@ POWER_JOBS ?= 3
 # fails the figures.
 POWER_TILE_NETLIST ?= $(TILE_FINAL).v
 POWER_TILE_SPEF ?= $(TILE_FINAL).spef
-POWER_TOP_NETLIST ?= $(BUILD)/rdu_top/6_final.v
-POWER_TOP_SPEF ?= $(BUILD)/rdu_top/6_final.spef
+POWER_TOP_NETLIST ?= $(TOP_FINAL).v
+POWER_TOP_SPEF ?= $(TOP_FINAL).spef
 POWER_TILE_LEF ?= $(BUILD)/rdu_top/views/rdu_tile.lef
 POWER_TILE_LIB ?= $(BUILD)/rdu_top/views/rdu_tile_TT.lib
 

@@ -40,12 +40,11 @@ STAGE := scripts/signoff_stages.sh
 SIGNOFF_LEVELS := TILE_VIEW_DB=$(TILE_FINAL).odb
 
 # The own checks read the final databases and netlists
-SIGNOFF_TOP := $(BUILD)/rdu_top
-FINAL_CHECKS := GATING_TILE=$(TILE_FINAL).v GATING_TOP=$(SIGNOFF_TOP)/6_final.v \
-  SLVT_TILE=$(TILE_FINAL).odb SLVT_TOP=$(SIGNOFF_TOP)/6_final.odb \
-  UTILIZATION_STAGE=route UTILIZATION_TILE=$(TILE_FINAL).odb UTILIZATION_TOP=$(SIGNOFF_TOP)/6_final.odb \
-  SCAN_TILE_DB=$(TILE_FINAL).odb SCAN_TOP_DB=$(SIGNOFF_TOP)/6_final.odb SCAN_TOP_TILE_DB=$(TILE_FINAL).odb \
-  TOP_CHECK_DB=$(SIGNOFF_TOP)/6_final.odb
+FINAL_CHECKS := GATING_TILE=$(TILE_FINAL).v GATING_TOP=$(TOP_FINAL).v \
+  SLVT_TILE=$(TILE_FINAL).odb SLVT_TOP=$(TOP_FINAL).odb \
+  UTILIZATION_STAGE=route UTILIZATION_TILE=$(TILE_FINAL).odb UTILIZATION_TOP=$(TOP_FINAL).odb \
+  SCAN_TILE_DB=$(TILE_FINAL).odb SCAN_TOP_DB=$(TOP_FINAL).odb SCAN_TOP_TILE_DB=$(TILE_FINAL).odb \
+  TOP_CHECK_DB=$(TOP_FINAL).odb
 FINAL_CHECK_TARGETS := checks check-reset-sync flat-timing clock-tree-figures power-figures check-scan-top \
   top-check top-check-bad
 
@@ -75,7 +74,7 @@ signoff-tile-run: signoff-tile-flow
 # Top to GDS, on views of the handed-off tile
 signoff-top-flow: signoff-tile-flow
 	$(STAGE) run $(SIGNOFF_STAGES) top-flow $(TOP_THREADS) --needs tile-flow -- \
-	  $(MAKE) -j1 THREADS=$(TOP_THREADS) $(SIGNOFF_LEVELS) top-gds
+	  $(MAKE) -j1 THREADS=$(TOP_THREADS) $(SIGNOFF_LEVELS) top-eco-gds
 
 # Top sign-off. It waits for the tile's run, whose report gives the levels
 # check its verdict and vouches for the tile's DRC and LVS on that GDS.

@@ -166,5 +166,33 @@ $(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/gds
 	  --gds $(TILE_FINAL).gds --black-box fakeregfile_128x64 \
 	  --image $(TOP_REPORTS)/top_route.png | tee $(TOP_LOGS)/6_gds.log; exit $${PIPESTATUS[0]}
 
-# The netlist, DEF and SPEF come with the final database
+# Timing ECO on the routed database and its GDS
+.PHONY: top-eco top-eco-gds
+
+top-eco: $(TOP_DIR)/7_eco.odb
+top-eco-gds: $(TOP_DIR)/7_eco.gds
+
+TOP_ECO_INPUTS := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_SDC) $(TILE_LIBERTY) $(TOP_VIEWS)/rdu_tile_FF.lib \
+  $(PLATFORM_TCL) flow/top/settings.tcl flow/top/clock_balance.tcl flow/top/eco.tcl
+
+$(TOP_STAMPS)/eco: $(TOP_ECO_INPUTS) FORCE
+	$(call stamp,$(TOP_ECO_INPUTS),)
+
+$(TOP_DIR)/7_eco.odb: $(TOP_STAMPS)/eco
+	TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TILE_VIEW_DIR=$(TOP_VIEWS) \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/7_eco.log flow/top/eco.tcl
+
+TOP_ECO_GDS_INPUTS := $(TOP_DIR)/7_eco.odb $(TILE_FINAL).gds $(TILE_LEF) flow/gds.py
+
+$(TOP_STAMPS)/eco_gds: $(TOP_ECO_GDS_INPUTS) FORCE
+	$(call stamp,$(TOP_ECO_GDS_INPUTS),)
+
+$(TOP_DIR)/7_eco.gds: $(TOP_STAMPS)/eco_gds
+	$(PYTHON_EXE) flow/gds.py --def $(TOP_DIR)/7_eco.def --top rdu_top --out $@ \
+	  --lef $(TILE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --gds $(TILE_FINAL).gds --black-box fakeregfile_128x64 \
+	  --image $(TOP_REPORTS)/top_eco.png | tee $(TOP_LOGS)/7_eco_gds.log; exit $${PIPESTATUS[0]}
+
+# The netlist, DEF and SPEF come with each database
 $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
+$(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.def $(TOP_DIR)/7_eco.spef: $(TOP_DIR)/7_eco.odb

@@ -47,7 +47,7 @@ ci-top: $(TOP_DIR)/3_place.odb
 # Flag pin order, from the final top as it stands. The page is committed, so
 # the run that made the database must be named, as in FLAG_PIN_RUN=top_route_1.
 # FLAG_PIN_STATUS may add a word on that run to the page.
-FLAG_PIN_DB ?= $(TOP_DIR)/6_final.odb
+FLAG_PIN_DB ?= $(TOP_FINAL).odb
 FLAG_PIN_TABLE := doc/flag_pins.rst
 FLAG_PIN_STATUS ?=
 

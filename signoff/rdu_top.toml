@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/rdu_top/1_synth.v"
-odb = "build/rdu_top/6_final.odb"
-gds = "build/rdu_top/6_final.gds"
+odb = "build/rdu_top/7_eco.odb"
+gds = "build/rdu_top/7_eco.gds"
 
 # clocks, resets and scan enable, driven like the data ports
 [[timing.port]]

@@ -1,0 +1,112 @@
+# rdu_top timing ECO on the routed database
+source flow/platform.tcl
+source flow/top/settings.tcl
+source flow/top/clock_balance.tcl
+
+set eco_hold_margin 5
+
+set top_dir $::env(TOP_DIR)
+set reports $top_dir/reports
+
+read_corner_liberty $::env(TILE_VIEW_DIR)
+read_db $top_dir/6_final.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $rc_tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/6_final.spef
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set block [ord::get_db_block]
+
+report_worst_slack -max -digits 1 > $reports/7_eco_before.txt
+report_worst_slack -min -digits 1 >> $reports/7_eco_before.txt
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Setup by Vt swaps and sizing, without new buffers
+set clock_nets [clock_tree_nets]
+set_dont_touch $clock_nets
+repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal
+
+# Hold, plain buffers first, as in the flow
+# scan_en is freed, so that the chains' links are repaired too.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+set_dont_use $dont_use_cells
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch $clock_nets
+
+# With every routed cell locked, the legaliser found no room for 56 new and
+# resized cells, so their neighbours may move, and their nets are rerouted too.
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# Detailed route of the nets on new or moved cells
+set touched [dict create]
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+    continue
+  }
+  if {![dict exists $before $name]} {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $added cells added, $rerouted nets rerouted"
+detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+set drc_report [open $reports/7_eco_drc.rpt]
+set router_violations [regexp -all {violation type} [read $drc_report]]
+close $drc_report
+puts "eco: $router_violations router violations"
+
+filler_placement $fill_cells
+check_placement
+global_connect
+if {![design_is_routed -verbose]} {
+  error "rdu_top has unrouted nets after the ECO"
+}
+
+write_db $top_dir/7_eco.odb
+write_def $top_dir/7_eco.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $top_dir/7_eco.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $top_dir/7_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/7_eco.spef
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/7_eco_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {slew cap} -digits 1 > $reports/7_eco_hold_paths.txt
+report_tns -digits 1 > $reports/7_eco_timing.txt
+report_worst_slack -max -digits 1 >> $reports/7_eco_timing.txt
+report_worst_slack -min -digits 1 >> $reports/7_eco_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt
+report_cell_usage -file $reports/7_eco_cells.txt

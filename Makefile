@@ -19,8 +19,11 @@ export THREADS FLOW_HOME PYTHON_EXE
 .PHONY: FORCE help
 
 help:
-	@echo "tile: tile-synth tile-floorplan tile-global-place tile-place tile-check tile-check-bad ci-tile"
-	@echo "top:  see flow/top.mk"
+	@echo "tile flow:  tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-final tile-gds tile-eco tile-eco-gds"
+	@echo "top flow:   tile-views top-synth top-floorplan top-global-place top-place top-cts top-groute top-route top-final top-gds top-eco top-eco-gds"
+	@echo "checks:     checks checks-bad signoff-checks check-reset-sync flat-timing clock-tree-figures power-figures check-scan-top top-check tile-check"
+	@echo "hand-off:   handoff handoff-compare flag-pin-table"
+	@echo "sign-off:   ci signoff release"
 	@echo "THREADS=$(THREADS)"
 
 # A stage's stamp holds a hash of its input files and settings. It is written

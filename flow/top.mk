@@ -72,7 +72,15 @@ TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/1_synth.v $(TILE_LEF) $(PLATFORM_TCL) flow/sc
 $(TOP_STAMPS)/floorplan: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(TOP_FLOORPLAN_INPUTS),)
 
+# The top is laid out only over views of the handed-off tile. On a clean tree
+# the views would come from the placed tile, so stop and say what to build.
+# TOP_ON_ANY_TILE=1 lets a trial go on over the views as they stand.
+TOP_ON_ANY_TILE ?= 0
+
 $(TOP_DIR)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	@test "$(TILE_VIEW_DB)" = "$(TILE_FINAL).odb" || test "$(TOP_ON_ANY_TILE)" = 1 || { \
+	  echo "the top's tile views come from $(TILE_VIEW_DB), not the handed-off tile $(TILE_FINAL).odb:"; \
+	  echo "run make tile-eco-gds first, or make signoff, or set TOP_ON_ANY_TILE=1 for a trial"; exit 1; }
 	TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_DIR)/1_synth.v TILE_LEF=$(TILE_LEF) \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/2_floorplan.log flow/top/floorplan.tcl
 

@@ -40,6 +40,7 @@ top-check-bad:
 	$(call top_check_bad,$(TOP_CHECK_DB))
 
 # CI: the top through placement, then both checks on it
+ci-top: TOP_ON_ANY_TILE := 1
 ci-top: $(TOP_DIR)/3_place.odb
 	$(call top_check,$<)
 	$(call top_check_bad,$<)

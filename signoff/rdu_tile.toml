@@ -6,6 +6,12 @@ synth = "build/rdu_tile/1_synth.v"
 odb = "build/rdu_tile/7_eco.odb"
 gds = "build/rdu_tile/7_eco.gds"
 
+# power over the sustained stepping of the workload run, without its set-up
+# (plane load and configuration), so that the static drop sees full load
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 # the tile's own port budgets: every port is a register on both sides, 503 ps
 # outside and 412 ps inside of the 915 ps left after setup uncertainty. For
 # hold, the driving port register's clock-to-QN at FF (28 ps, early derate)

@@ -7,6 +7,12 @@ synth = "build/rdu_top/1_synth.v"
 odb = "build/rdu_top/7_eco.odb"
 gds = "build/rdu_top/7_eco.gds"
 
+# power over the sustained stepping of the workload run, without its set-up
+# (plane load and configuration), so that the static drop sees full load
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 # clocks, resets and scan enable, driven like the data ports
 [[timing.port]]
 name = "clk"

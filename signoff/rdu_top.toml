@@ -2,10 +2,15 @@ include = "signoff/rdu_top.limits.toml"
 design = "designs/rdu_top.json"
 patience = 4
 
+# the database as handed off; -D final=6_final signs the routed database
+# before its ECO
+[vars]
+final = "7_eco"
+
 [files]
 synth = "build/rdu_top/1_synth.v"
-odb = "build/rdu_top/7_eco.odb"
-gds = "build/rdu_top/7_eco.gds"
+odb = "build/rdu_top/$final.odb"
+gds = "build/rdu_top/$final.gds"
 
 # power over the sustained stepping of the workload run, without its set-up
 # (plane load and configuration), so that the static drop sees full load

@@ -12,22 +12,22 @@ read_corner_liberty $::env(TILE_VIEW_DIR)
 read_db $top_dir/6_final.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 source $rc_tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $top_dir/6_final.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC finds when it is read. Read before the parasitics, it picked
+# a register 34 ps later at SS than sign-off did, so the sequencer inputs were
+# repaired against the wrong edge (run signoff_1).
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set block [ord::get_db_block]
 
 report_worst_slack -max -digits 1 > $reports/7_eco_before.txt
 report_worst_slack -min -digits 1 >> $reports/7_eco_before.txt
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
 
 remove_fillers
 global_route -start_incremental
@@ -45,41 +45,35 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 set_dont_use $dont_use_cells
+
+# The repair above stopped at -11 ps on sequencer inputs whose endpoints
+# still had 50 to 60 ps of setup. One more pass may take setup, and sizing
+# gives it back below.
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal
 unset_dont_touch $clock_nets
 
 # With every routed cell locked, the legaliser found no room for 56 new and
-# resized cells, so their neighbours may move, and their nets are rerouted too.
+# resized cells, so their neighbours may move.
 detailed_placement
 check_placement
 global_route -end_incremental
 
-# Detailed route of the nets on new or moved cells
-set touched [dict create]
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
-    continue
-  }
-  if {![dict exists $before $name]} {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+# Detailed route from the guides
+# Rerouting only the nets on new or moved cells stopped with DRT-1231 (a
+# scan enable pin without an access point) in the second iteration, as in the
+# tile's first ECO, so every signal wire is rerouted from the global route's
+# guides, as the tile's ECO does.
 set rerouted 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-puts "eco: $added cells added, $rerouted nets rerouted"
+puts "eco: $rerouted nets rerouted"
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
 set drc_report [open $reports/7_eco_drc.rpt]
 set router_violations [regexp -all {violation type} [read $drc_report]]

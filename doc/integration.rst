@@ -11,12 +11,16 @@ macros. What each port does is in the interface specification (Interface of
 rdu_top). This page gives what the chip needs to place, feed, clock, time and
 test the block.
 
-The block is not signed off. Every figure here comes from the first full pass
-to GDS, runs tile_route_2 (the tile) and top_route_1 (the top), and will be
-replaced by the figures of the release run. Where a figure comes from the
-sign-off command, it is its run on the final databases of those two runs.
-Flat figures are from ``make flat-timing`` and ``make clock-tree-figures`` on
-the same databases, netlists and SPEF.
+The block is not signed off. The tile is, and the figures of the top come
+from the first ``make signoff`` run, signoff_1, whose top stopped in its
+timing ECO, so that sign-off was run on the top's routed database before the
+ECO. Figures from earlier runs are named with their run, and all will be
+replaced by those of the release run. Flat figures are from ``make
+flat-timing`` and ``make clock-tree-figures``, which signoff_1 did not reach.
+
+The views that this page describes (GDS, LEF, Liberty, netlists, SPEF and
+SDC of both levels) are built by ``make handoff`` into ``build/handoff/``,
+as the README says. They were last built in run handoff_1.
 
 Outline and layers
 ------------------
@@ -48,7 +52,8 @@ Outline and layers
 The block uses every metal layer up to M9, so there is no routing channel
 for the chip over it. The placement, orientation and halos of the tiles and
 macros, the pin sides and the routing layers are held to the top's floorplan
-targets by ``make top-check`` (all pass on the final database of top_route_1).
+targets by ``make top-check`` (all pass on the final database of top_route_1;
+not yet run on signoff_1).
 
 Supply and IR drop
 ------------------
@@ -75,7 +80,9 @@ points on the straps under each bump rather than one point a bump. Sign-off's
 static analysis held every strap at the supply over its whole length, so the
 figures below leave out any drop in the chip's grid up to the straps. They
 are static drops at 0.7 V with the power of sign-off's workload run at TT,
-231 mW for the block.
+225.7 mW for the block in signoff_1. That run counts each tile at the power
+of its whole workload run, 4.67 mW, where the sustained window draws 14.9 mW,
+so the top's drop at full load is not yet known (see the open items).
 
 The specification allows 3% per rail for the block, shared as 1% in the tile
 and 2% at the top, because the drops of the two levels add.
@@ -83,22 +90,22 @@ and 2% at the top, because the drops of the two levels add.
 .. list-table::
    :header-rows: 1
 
-   * - Rail
-     - Tile, limit 1% (tile_route_2)
-     - Top, limit 2% (top_route_1)
-     - Worst point at the top
-   * - VDD
-     - 0.15% (1.06 mV)
-     - 2.02% (14.2 mV); 1.04% (7.3 mV) in top_route_2 with the grid of M8 and M9
-       straps every 10 um
-     - macro ``g_ram[1]`` at (6.34, 333.94) in the west band
-   * - VSS
-     - 0.14% (0.98 mV)
-     - 1.58% (11.0 mV)
-     - macro ``g_ram[6]`` at (6.34, 85.10) in the west band
+   * - Level
+     - Limit
+     - Worst drop
+     - Run
+   * - tile
+     - 1%
+     - 0.10% at the whole run's power, 0.29% over the sustained window
+     - tile_eco_2, signoff_1
+   * - top
+     - 2%
+     - 1.12% (7.8 mV); 2.02% in top_route_1 before the M8 and M9 straps
+       every 10 um
+     - signoff_1
 
-The worst drops are at the row-term macros on the west edge, so the straps
-near x = 5 and x = 15 um matter most. Each macro counts 8.33 mW in this
+In top_route_1 the worst drops were at the row-term macros on the west edge,
+so the straps near x = 5 and x = 15 um matter most. Each macro counts 8.33 mW in this
 analysis, the 4.33 mW of its typical Liberty view and the 4 mW that the
 sign-off configuration adds to each macro.
 
@@ -133,7 +140,7 @@ a 50% duty cycle, and every flop in the block takes the rising edge.
 
 The port budgets below are counted from the block's mean clock arrival at its
 own registers (the register nearest that mean is the reference). These are
-sign-off's figures for top_route_1, after the ``clk`` or ``fab_clk`` pin:
+sign-off's figures for signoff_1, after the ``clk`` or ``fab_clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -143,17 +150,18 @@ sign-off's figures for top_route_1, after the ``clk`` or ``fab_clk`` pin:
      - TT
      - FF
    * - ``clk``, top's registers
-     - 588.3 ps
-     - 452.2 ps
-     - 376.6 ps
+     - 581.6 ps
+     - 439.4 ps
+     - 360.3 ps
    * - ``fab_clk``, top's registers
-     - 512.5 ps
-     - 391.0 ps
-     - 324.0 ps
-   * - ``clk`` inside the tile, from the tile's own pin (tile_route_2)
-     - 330.1 ps
-     - 236.7 ps
-     - 185.0 ps
+     - 569.2 ps
+     - 429.5 ps
+     - 352.5 ps
+   * - ``clk`` inside the tile, mean register arrival from the tile's own
+       pin, as written beside the tile's views (tile_eco_2)
+     - 269.5 ps
+     - not written
+     - not written
 
 Flat timing over the tiles' netlists gives the spread of the trees, as late
 arrivals with the 5% derate (top_route_1 over tile_route_2). It was run at SS
@@ -205,9 +213,9 @@ and FF only.
      - 326.9 / 346.1 / 373.8 ps
      - 46.9 ps
 
-The skew of ``clk`` is not yet what the plan intends. The tiles' registers
-are clocked 135 ps after the top's at SS, and a leaf at the middle of the west
-edge is late and slow (see the open items).
+These flat figures are from top_route_1. In signoff_1 sign-off gives a skew
+of 111.5 ps among the top's own registers and 41.2 ps among the registers on
+port paths, against 47.15 ps, at the worst corner.
 
 The chip's clock tree must give the following at the two pins:
 
@@ -215,9 +223,9 @@ The chip's clock tree must give the following at the two pins:
   the pin, which is what the block's timing assumes;
 * an arrival at the registers of the sequencer, the channel array and the
   fabric that talk to the block of about the block's mean arrival after the
-  pin (``clk`` 588 ps at SS, 452 ps at TT, 377 ps at FF, ``fab_clk`` 512,
-  391 and 324 ps), since any difference is taken from or added to the
-  budgets outside the block;
+  pin (``clk`` 582 ps at SS, 439 ps at TT, 360 ps at FF, ``fab_clk`` 569,
+  430 and 353 ps in signoff_1), since any difference is taken from or added
+  to the budgets outside the block;
 * jitter within the uncertainty that the block's constraints already carry
   (28 ps setup and 8 ps hold on ``clk``, 60 and 8 ps on ``fab_clk``);
 * in scan shift, both clocks at 10 ns, in any phase.
@@ -286,14 +294,15 @@ receiver may need no hold time beyond the clock edge at an output.
 
 Every sequencer and flag port goes straight to or from a register near its
 edge, so the block's own share is a clock-to-output or a setup time plus the
-wire to the pin. At the ports, sign-off of top_route_1 finds two misses. The
-sequencer inputs miss hold by up to 80.2 ps at SS, 69.3 ps at TT and 64.2 ps
-at FF (265 endpoints at SS), because their registers sit on the late
-west-edge leaf. Until that is mended they would need at least that much delay
-outside in place of the 0 in the table. ``seq_error`` misses its output
-budget by 10.2 ps at SS, so it leaves the chip 603 ps instead of 613 ps. No
-output changes earlier than 27.0 ps after the reference edge at FF (the
-earliest is a flag).
+wire to the pin. At the ports, sign-off of signoff_1 (the routed top before
+its ECO) finds one miss. The ``seq_mask`` and ``seq_slot`` inputs miss hold
+by up to 83.0 ps at SS, 67.0 ps at TT and 59.2 ps at FF, because the flow
+repaired them against another reference register than sign-off's (see the
+open items). Until that is mended they would need that much delay outside in
+place of the 0 in the table. Setup is met at every port, by 19.9 ps at SS at
+the worst (``seq_ref`` and ``seq_valid``). In top_route_1 no output changed
+earlier than 27.0 ps after the reference edge at FF (the earliest is a
+flag).
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -424,11 +433,12 @@ The ``fakeregfile_128x64`` macros have one Liberty view, at the typical
 corner, which serves the slow and fast corners with a 10% derate. These
 figures rest on it and are estimates:
 
-* setup and hold on every path through a macro, among them the setup miss of
-  14.0 ps at SS from the read data of ``g_ram[4]`` (top_route_1), and the
-  plan's 218 ps read clock-to-output;
+* setup and hold on every path through a macro, among them the worst setup
+  in signoff_1's sign-off, +19.9 ps at SS from the read data of ``g_ram[3]``
+  to ``u_plane_read.group_overflow[1]_reg``, and the plan's 218 ps read
+  clock-to-output;
 * the macros' power, 4.33 mW each from the view at TT, and with it the
-  block's 231 mW and the IR drops above;
+  block's 225.7 mW and the IR drops above;
 * the pulse width and period checks on the read clocks.
 
 The kit has no layout for the macro, so the top's GDS holds each macro as a
@@ -439,10 +449,9 @@ Open items
 ----------
 
 Every miss stands in ``signoff/pending`` with its figure. These are the top's
-items after its second full run, top_route_2, on the signed-off tile (sign-off
-of slack, clocks, electrical and IR drop only). The tile is signed off since
-run tile_eco_2 (SIGNOFF PASS, recorded). Other figures on this page are from
-the first full pass unless a run is named.
+items after signoff_1, whose sign-off of the routed top before its ECO ran
+every check and was recorded. The tile is signed off (SIGNOFF PASS in
+signoff_1, as in tile_eco_2).
 
 .. list-table::
    :header-rows: 1
@@ -451,31 +460,27 @@ the first full pass unless a run is named.
      - Figure
      - Run
      - Seen at the chip
-   * - top setup at the sequencer inputs
-     - -72.3 ps at SS, 57 endpoints
-     - top_route_2
+   * - top hold at the sequencer inputs
+     - -83.0 ps at SS, -59.2 ps at FF (95 endpoints at FF)
+     - signoff_1
      - yes, in the sequencer budgets on the west edge
-   * - top hold on scan links
-     - -10.2 ps at FF, 9 endpoints
-     - top_route_2
-     - no
-   * - top clock port skew
-     - 127.0 ps at SS against 47.15 ps, 69 of 1,106 port registers
-     - top_route_2
-     - in the port budgets
    * - top clock slew
-     - 133.8 ps at TT against 60 ps, 183 of 6,748 clock pins
-     - top_route_2
+     - 146.1 ps at TT against 60 ps, 15 of 6,748 clock pins
+     - signoff_1
      - no
    * - top slew on other pins
-     - 343 ps at SS against 320 ps, 2 pins
-     - top_route_2
+     - 378.9 ps at SS against 320 ps, 4 pins
+     - signoff_1
      - no
+   * - top drop at the tiles' sustained power
+     - not yet run (1.12% at the whole run's power)
+     - signoff_1
+     - in the IR share
    * - flat timing inside the top
      - setup -79.0 ps at SS; hold -10.2 ps at FF, -6.2 ps across tile edges
      - top_route_2
      - no
-   * - sign-off record of the top
-     - no full recording run yet
-     - top_route_2
+   * - ``make signoff`` from a clean checkout
+     - stopped in the top's ECO after 3 h 12 min
+     - signoff_1
      - no

@@ -110,7 +110,10 @@ Refreshing the figures
 ``make power-figures`` runs the activity (``make power-activity``, once for
 each new netlist) and then the figures, and fails if a pin share is under 95%
 or a ratio is over its limit. It reads the final databases in ``build/`` by
-default; other databases are named with ``POWER_TILE_NETLIST``,
+default, which are now the top's ECO database (``7_eco``). The figures on
+this page were made before the top had an ECO, from ``6_final`` of
+top_route_2, so they are repeated by naming those files in
+``POWER_TOP_NETLIST`` and ``POWER_TOP_SPEF``; other databases are named with ``POWER_TILE_NETLIST``,
 ``POWER_TILE_SPEF``, ``POWER_TOP_NETLIST``, ``POWER_TOP_SPEF``,
 ``POWER_TILE_LEF`` and ``POWER_TILE_LIB``, and the output folder with
 ``POWER_DIR``. The summary is ``$(POWER_DIR)/figures/summary.txt``, and the

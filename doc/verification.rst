@@ -160,6 +160,9 @@ after sign-off:
        alone), and an idle run whose top activity is a SAIF file with three
        ports and no cells (fails on annotation alone).
 
+Unlike ``make checks``, these four depend on the final netlists through make,
+so on a tree without them they build both levels first.
+
 Verilator traces cells that it inlines into a module only if the line that
 instantiates that module is traced, and tracing the bench's instance of the
 top stops with an internal error (V3Localize). The power build therefore

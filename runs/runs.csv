@@ -39,3 +39,8 @@ top_cts_5e,rdu_top,global_route,-3.3,-3.3,-32.0,0,,,25427,clock routing layers M
 top_route_2,rdu_top,global_route,-1.0,-1.0,-23.8,0,,,,band trees on the signed-off tile; clock on M6-M7; new grid; ties one a block
 top_route_2,rdu_top,final,-72.3,-1670,-10.2,0,0,,25056,sign-off of slack/clocks/electrical/ir only; setup at the sequencer inputs; IR 1.04%; 3380 hold cells; 40 ties
 top_cts_6,rdu_top,cts,-4.2,-4.3,-5.9,,,,26702,clk groups within 633.7-705.0 ps at SS and 409.6-473.8 at FF; fab_clk chain tapped; plain hold buffers first (4523)
+signoff_1,rdu_tile,eco,16.4,0.0,6.4,0,0,3796,22958,make signoff from a clean clone of 26235f8; same as tile_eco_2; SIGNOFF PASS recorded
+signoff_1,rdu_top,cts,-4.2,-4.3,-5.9,,,,,make signoff; same tree as top_route_3; 4523 hold buffers
+signoff_1,rdu_top,global_route,-6.9,-6.9,-18.1,0,,,,2304 more hold buffers; groups 648.1-713.8 ps SS and 419.1-472.0 ps FF
+signoff_1,rdu_top,final,-6.7,-9.1,-48.8,0,0,,29380,hold at sequencer inputs; 4 slew violations; 6827 hold buffers in all
+signoff_1,rdu_top,eco,,,,,,,,hold left at -11.0 ps; detailed route stopped with DRT-1231 in its 2nd iteration; top-flow failed

@@ -16,3 +16,21 @@ rdu_tile,setup_slack_ns,0.016363
 rdu_tile,synth_cells,20235
 rdu_tile,timed_endpoints,20398
 rdu_tile,wire_length_um,151559
+rdu_top,bench_cycles,3312
+rdu_top,bench_element_updates_per_cycle,1024
+rdu_top,bench_step_latency_cycles,13
+rdu_top,bench_window_end_ns,3063
+rdu_top,bench_window_start_ns,2107
+rdu_top,cell_area_um2,4570.9
+rdu_top,core_area_um2,191707
+rdu_top,die_area_um2,193604
+rdu_top,excepted_endpoints,224
+rdu_top,exceptions,14
+rdu_top,hold_slack_ns,-0.083014
+rdu_top,max_delays_ns,0.943
+rdu_top,period_ns,0.943
+rdu_top,power_mw,225.685
+rdu_top,setup_slack_ns,0.019879
+rdu_top,synth_cells,17616
+rdu_top,timed_endpoints,45422
+rdu_top,wire_length_um,311291

@@ -8,43 +8,59 @@ channel array. It is hardened on ASAP7 as one top partition (`rdu_top`) over
 sixteen identical tiles (`rdu_tile`) of 8 x 8 elements, with a plane store of
 16 two-clock SRAM macros written over AXI4-Stream and configured over AHB-Lite.
 
-![rdu_top after routing, run top_route_2](doc/top_layout_small.png)
+![rdu_top after routing, run signoff_1](doc/top_layout_small.png)
 
 The specification is in `doc/plan.rst` (element, pipeline, clocking,
 floorplan, budgets), `doc/interface.rst` (ports, registers and every rule at
 the ports) and `doc/design_review.rst` (review findings and the runs that cover
-them). Run records are in `runs/`.
+them). `doc/verification.rst` describes the testbench and the project's own
+checks. For chip integration, `doc/integration.rst` gives the outline, supply,
+clocks, budgets, resets and scan, `doc/flag_pins.rst` the flag pin order and
+`doc/power.rst` the power figures. Run records are in `runs/`.
 
 ## Status
 
-The tile is signed off: `signoff run` gives SIGNOFF PASS at `rdu_tile` for
-run tile_eco_2 (the routed tile of tile_route_3 after its hold ECO), on the
-flow of commit `a86432d`, and its figures are recorded in `runs/signoff.csv`.
-The top is not signed off. Its second full run, top_route_2, on the signed-off
-tile and the flow of commit `a86432d` (see `runs/top_route_2.rst` for the
-views it was signed off with), went through sign-off of slack, clocks,
-electrical and IR drop only; its open items, each with its figure, are listed
-in `signoff/pending`. Figures of checks not run on top_route_2 are from the
-first full run, top_route_1. The RTL is the one frozen at commit `68e48bd`
-(see RTL freeze in `doc/plan.rst`).
+The tile is signed off. The first `make signoff` from a clean checkout (run
+signoff_1, commit `26235f8`) rebuilt it exactly as run tile_eco_2 and
+`signoff run` gave SIGNOFF PASS at `rdu_tile` (27 checks, recorded in
+`runs/signoff.csv`).
+
+The top is not signed off, and `make signoff` does not yet pass. In
+signoff_1 the top's new timing ECO stopped in detailed routing (DRT-1231),
+which skipped the top's sign-off, the hand-off views and the project's
+checks. The top's routed database before the ECO (`6_final`) was then signed
+off from the same build with `signoff run --record` (the configuration's file
+names pointed at it): SIGNOFF FAIL, with 26 checks passed (DRC, LVS, routing, IR drop, bench, gate simulation, equivalence and mutants among them), hold and clock slew failed, slew on four pins open, and the run recorded in `runs/signoff.csv`. The ECO has since been changed (every
+signal net rerouted from the guides, the SDC read after the parasitics, one
+more hold pass), and ECO_TRIAL_LINE Every open item, with its figure and
+cause, is in `signoff/pending` and in the list below. The RTL is the one
+frozen at commit `68e48bd` (see RTL freeze in `doc/plan.rst`).
+
+Figures come from signoff_1 unless the table names another run. Checks that
+signoff_1 did not reach (flat timing, clock tree figures, power, scan shift,
+shares and utilization of the final databases) still give the figures of
+earlier runs, named in the last column.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | element updates per cycle | at least 1,024 | 1,024 | bench `+test=workload` |
 | command to flags | at most 14 cycles, equal for all elements | 13, equal | bench `+test=workload` |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | tile_eco_2 |
-| tile setup (SS) and hold, sign-off | 0 | +16.4 ps, +4.9 ps | tile_eco_2 |
-| tile clock skew, port register skew (SS), clock slew (TT) | port skew 47.15 ps, slew 60 ps | 43.9 ps, 22.4 ps, 48.4 ps; insertion 273 ps at SS | tile_eco_2 |
-| tile cells, utilization | estimate 26,000; 52% | 22,958; 49.9% in the locked outline of 89.2 x 89.6 um (`make check-utilization`) | tile_eco_2 |
-| tile hold cells | | 567 (3,259 in tile_route_2) | tile_eco_2 |
-| top sign-off | SIGNOFF PASS | not signed off. top_route_2, checks run: slack, clocks and electrical open, IR drop passes; top_route_1 passed 22 checks of a full run (DRC, LVS, bench, gate simulation, equivalence, coverage, mutants among them) | top_route_2, top_route_1 |
-| top setup (SS) and hold, sign-off | 0 | -72.3 ps setup at the sequencer inputs (57 endpoints); hold -10.2 ps at FF on 9 scan links (-80.2 ps at SS and -64.2 ps at FF in top_route_1) | top_route_2 |
-| top port register skew (SS), clock slew (TT) | 47.15 ps, 60 ps | 127.0 ps (69 of 1,106 registers), 133.8 ps (183 of 6,748 pins) | top_route_2 |
-| top cells of its own | sign-off's bar 32,000 | 25,056 routed, 3,380 hold cells and 40 tie cells (28,688, 5,112 and 1,812 in top_route_1) | top_route_2 |
-| clock insertion at SS, mean (skew) | reported | top's registers 642.5 ps (238.4 ps), tiles' registers 648.5 ps (59.4 ps), tile alone 299.2 ps (43.6 ps) (`make clock-tree-figures`) | top_route_2 over tile_eco_2 |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, under 5 hours | FAIL: tile flow 42 min, tile sign-off 21 min (PASS), top flow stopped in its ECO after 2 h 29 min; 3 h 12 min to the stop | signoff_1 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | signoff_1 (as tile_eco_2) |
+| tile setup (SS) and hold, sign-off | 0 | +16.4 ps, +4.9 ps | signoff_1 |
+| tile clock skew, port register skew (SS), clock slew (TT) | port skew 47.15 ps, slew 60 ps | 43.9 ps, 22.4 ps, 48.4 ps; mean insertion 273 ps at SS, midway between early and late (269.5 ps in the tile's views, from the tile's pin) | tile_eco_2 |
+| tile cells, utilization | estimate 26,000; 52% | 22,958 (567 hold cells); 49.9% in the locked outline of 89.2 x 89.6 um (`make check-utilization`) | signoff_1 cells, tile_eco_2 utilization |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, recorded: 26 checks passed, among them DRC (no violation in 396 windows), LVS, routing, IR drop, levels and goals; hold and clock slew failed, slew on four pins open | signoff_1 (`6_final`) |
+| top setup (SS), sign-off | 0 | +19.9 ps, from the read data of plane store macro `g_ram[3]` (an estimate on its typical-only view) | signoff_1 (`6_final`) |
+| top hold, sign-off | 0 | -83.0 ps at SS, -67.0 ps at TT, -59.2 ps at FF (14, 29 and 95 endpoints), at the `seq_mask` and `seq_slot` inputs | signoff_1 (`6_final`) |
+| top port register skew, every corner | 47.15 ps | 41.2 ps; mean arrival of `clk` 581.6, 439.4 and 360.3 ps at SS, TT and FF | signoff_1 (`6_final`) |
+| top clock slew (TT) | 60 ps | 146.1 ps, 15 of 6,748 clock pins (183 in top_route_2) | signoff_1 (`6_final`) |
+| top slew on other pins (SS) | 320 ps | 378.9 ps, 4 pins | signoff_1 (`6_final`) |
+| top cells of its own | sign-off's bar 32,000 | 29,380 routed, of them 6,827 hold buffers | signoff_1 (`6_final`) |
+| clock insertion at SS, mean (skew) | reported | late arrivals with the 5% derate: top's registers 642.5 ps (238.4 ps), tiles' registers 648.5 ps (59.4 ps), tile alone 299.2 ps (43.6 ps) (`make clock-tree-figures`) | top_route_2 over tile_eco_2 |
 | channels between tiles | at most 10 um | 8.05 and 8.09 um | top_place_6 |
 | top outline | at most 195,000 um2 | 426.8 x 453.6 um (193,600 um2) | top_place_6 |
-| static IR drop | tile 1%, top 2% | tile 0.10%; top 1.04% (2.02% in top_route_1), with each macro counted at 8.33 mW (see `signoff/pending`) | tile_eco_2, top_route_2 |
+| static IR drop | tile 1%, top 2% | tile 0.10% (0.29% over the sustained window, see `signoff/pending`); top 1.12%, with each tile at 4.67 mW and each macro at 8.33 mW | signoff_1 |
 | flat timing, both levels' netlists and SPEF | 0 | -79.0 ps setup at SS inside the top (the sequencer inputs), -10.2 ps hold at FF; across tile edges +38.1 ps setup and -6.2 ps hold (`make flat-timing`) | top_route_2 over tile_eco_2 |
 | SLVT share | at most 28% | 2.95% of 450,192 cells (`make check-slvt`) | tile_route_2, top_route_1 |
 | clock-gated flops | at least 95% | 99.51% (`make check-gating`) | tile_route_2, top_route_1 |
@@ -57,35 +73,72 @@ top's lines and 99.3% of its branches (sign-off's coverage check, in CI).
 
 Open, with the run that shows each (all listed in `signoff/pending`):
 
-- The top's clock balance across corners. The bands were balanced at SS, and
-  the north band reached the others through a chain of delay buffers, whose
-  delay halves from SS to FF while the west and south feeds are mostly wire.
-  The slot control registers are therefore early at SS and late at FF against
-  the mean arrival that the sequencer budgets count from: setup -72.3 ps at
-  the sequencer inputs, port register skew 127 ps (top_route_2). Feeds of
-  matched make-up are the next step.
-- Clock pins over 60 ps at TT in one skew stage (133.8 ps), two slew
-  violations, and hold on nine scan links of the top (top_route_2).
-- A full sign-off run of the top on the signed-off tile, recorded.
-- `make signoff` has not yet been run end to end from a clean checkout.
+- `make signoff` from a clean checkout does not pass, and its wall time is
+  not yet measured end to end (signoff_1 stopped after 3 h 12 min). From the
+  stage times of signoff_1 and the top's sign-off, a full run is expected to
+  take about 4 to 5 hours (tile flow 42 min, top flow about 2 h 50 min with its ECO, top sign-off 43 min at 10 jobs, with the hand-off views and the checks beside it).
+- Top hold at the sequencer inputs, -83.0 ps at SS. The port budgets count
+  from the register nearest the top's mean clock arrival, and the ECO read
+  the SDC before the parasitics, so it picked a register 34 ps later than
+  sign-off's and repaired against the wrong edge. Its hold repair also
+  stopped at -11 ps on endpoints that kept 50 to 60 ps of setup. Both are
+  changed in the ECO (see signoff_1).
+- Top clock slew at TT, 146.1 ps on 15 pins at the reset tree registers
+  (`tile_rst_n`), and 4 pins over 320 ps of slew at SS, among them the enable
+  of the slot control's tag gate.
+- The top's 6,827 hold buffers: the flag aligner's stages each have their own
+  gated tree, and those trees differ by up to 64 ps at FF, so almost every
+  aligner flop and scan link gets a hold buffer.
+- The static drop counts each tile at the power of the whole workload run
+  (4.67 mW) where the sustained window draws 14.9 mW. The configuration now
+  measures power over that window (the tile's drop there is 0.29%); the
+  top's drop at that power has not yet been run.
+- The flat timing, clock tree, power, scan shift and share figures of the
+  table come from earlier runs: signoff_1 did not reach those checks.
+- Release 1.0 has not been made, since `make signoff` has not passed.
 
 ## Build and test
 
-The test command is `make ci` (called by `.ci/run`). It runs, at both levels,
-`signoff run --only lock,design,bench,mutants,coverage`, then takes the tile through
-synthesis, scan insertion, floorplan and placement with the flow's own checks
-(an unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply fail it), synthesizes the top, runs `signoff run
---early` on the placed tile and on the top's netlist, and holds the placed tile
-to its floorplan and scan targets (`scripts/check_floorplan.tcl`, also shown to
-fail on a bad table). On a clean clone of `9898fe0` it passed in 19 minutes
-at 8 threads, with other runs sharing the machine. The top's own floorplan
-check (`make top-check`, 68 targets) needs the placed top, which would add
-about 7 minutes, so it runs in `make signoff` and not in CI.
+### Requirements
 
-`make -j signoff` builds both levels from a clean checkout to GDS (the tile
-with its hold ECO), signs off each level with `signoff run --record`, writes
-the hand-off views and runs the project's checks on the final databases:
+The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Icarus Verilog,
+Verilator, Tcl and a Python with the `klayout` module, the ASAP7 platform of
+OpenROAD-flow-scripts and the installed `signoff` command, which is the
+project's sign-off. Three variables name where they lie, with these defaults
+in `.ci/run`:
+
+| variable | default | what |
+|---|---|---|
+| `FLOW_HOME` | `/opt/orfs/flow` | OpenROAD-flow-scripts' `flow` folder, whose `platforms/asap7` the flow reads in place |
+| `PDK_ROOT` | `/opt/pdk` | PDK root |
+| `PYTHON_EXE` | `/opt/eda/bin/python3` | Python with `klayout`, for GDS and pictures |
+
+`signoff run` compares `signoff/*.limits.toml` with the locked limits kept
+beside the checkout (`signoff lock`), so the checkout must sit where the lock
+is. `build/` can be a link to a scratch disk.
+
+### CI
+
+The test command is `make ci` (called by `.ci/run`, which sets the variables
+above). It runs, at both levels, `signoff run --only
+lock,design,bench,mutants,coverage`, then takes the tile through synthesis,
+scan insertion, floorplan and placement with the flow's own checks (an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply fail it), synthesizes the top, runs `signoff run
+--early` on the placed tile and on the top's netlist, holds the placed tile to
+its floorplan and scan targets (`scripts/check_floorplan.tcl`, also shown to
+fail on a bad table) and checks that the reset synchronizers reach logic only
+through a plain flop (`scripts/check_reset_sync.py`, with its bad case). On a
+clean clone of `26235f8` it passed in 19 minutes at 6 threads, beside a run of
+`make signoff`. The top's own floorplan check (`make top-check`, 68 targets)
+needs the routed top, so it runs in `make signoff` and not in CI.
+
+### Both levels and sign-off
+
+`make -j signoff` builds both levels from a clean checkout to GDS, each with
+its timing ECO on the routed database (`make tile-eco-gds`, `make
+top-eco-gds`), signs off each level with `signoff run --record`, writes the
+hand-off views and runs the project's checks on the final databases:
 clock-gated and SLVT shares, utilization and channels, the top's floorplan
 targets, the four-state reset simulation, the reset synchronizer check, flat
 timing, clock tree figures, the scan shift simulations of both levels and the
@@ -94,29 +147,41 @@ tile's flow (8 threads), then the tile's sign-off (5) beside the top's flow
 (8), then the top's sign-off (9) beside the hand-off views and the checks (6).
 A stage that fails stops only the stages that need its database, and
 `build/signoff/summary.txt` gives each stage's times and result and both
-verdicts. It has not yet been run end to end; from the stages' own times it
-is expected to take about 7 hours, set by the top's flow and the top's DRC.
-Commit `runs/signoff.csv` after it. `make release` then runs `signoff run
---release` at both levels on the routed databases without rebuilding them.
+verdicts. Commit `runs/signoff.csv` after it. `make release` then runs
+`signoff run --release` at both levels on the routed databases without
+rebuilding them. `make signoff-checks` runs the project's checks alone on the
+final databases as they stand; each check target alone (`make check-gating`,
+`make check-slvt`, `make check-utilization`) reads the synthesized or placed
+database unless its variables name another, as `flow/signoff.mk` does.
 
-`make handoff` writes the views for chip integration into `build/handoff/`
-from the final databases (`HANDOFF_TILE` and `HANDOFF_TOP` name others):
-the GDS of both levels (the top with the tile's layout and the plane store
-macros as black boxes), LEF abstracts with supply pins on M6 (tile) and M9
-(top), Liberty views at SS, TT and FF, netlists with and without supply pins,
-the SPEF of the final extraction, and the SDC by level and mode. They were
-last built from tile_eco_2 and top_route_2 (run handoff_1). `make
-handoff-compare` holds each Liberty view against its netlist and SPEF at the
-ports, within 5 ps. The views are written by `write_timing_model` and then
-corrected in the same session, since the model leaves the derates out of the
-input checks and writes only the late clock-to-output arc; in handoff_1 both
-levels agreed within 2.9 ps.
+The top is laid out only over views of the handed-off tile, so build the
+tile first (`make tile-eco-gds`), then the top (`make top-eco-gds`), or both
+with `make signoff`. On a clean tree `make top-eco-gds` alone stops before the
+floorplan and says so; `TOP_ON_ANY_TILE=1` lets a trial go on over the views
+as they stand.
 
-Other targets: `make tile-gds`, `make tile-eco-gds`, `make tile-views`,
-`make top-cts`, `make top-groute`, `make top-gds`, each check alone with its
-`-bad` twin, and the single stages listed by `make help`. `THREADS` sets the
-thread count (default 8). Each stage leaves a checkpoint in `build/LEVEL/`
-and runs again only when the content of its inputs changes.
+### Hand-off views
+
+`make handoff` writes the views for chip integration (`doc/integration.rst`)
+into `build/handoff/` from the final databases, `build/rdu_tile/7_eco` and
+`build/rdu_top/7_eco` (`HANDOFF_TILE` and `HANDOFF_TOP` name others, as a path
+without extension that has `.odb`, `.v`, `.spef` and `.gds` beside it). On a
+tree without them it builds both levels first. The views are the GDS of both
+levels (the top with the tile's layout and the plane store macros as black
+boxes), LEF abstracts with supply pins on M6 (tile) and M9 (top), Liberty
+views at SS, TT and FF, netlists with and without supply pins, the SPEF of
+the final extraction, and the SDC by level and mode. `make handoff-compare`
+holds each Liberty view against its netlist and SPEF at the ports, within 5
+ps. The views are written by `write_timing_model` and then corrected in the
+same session, since the model leaves the derates out of the input checks and
+writes only the late clock-to-output arc.
+
+### Other targets
+
+`make help` lists the stages of both levels, the checks and the hand-off
+targets. Each check has a `-bad` twin that shows it failing on a bad input.
+`THREADS` sets the thread count (default 8). Each stage leaves a checkpoint
+in `build/LEVEL/` and runs again only when the content of its inputs changes.
 
 | folder | contents |
 |---|---|

@@ -213,7 +213,10 @@ and FF only.
      - 326.9 / 346.1 / 373.8 ps
      - 46.9 ps
 
-These flat figures are from top_route_1. In signoff_1 sign-off gives a skew
+These flat figures are from top_route_1. On signoff_1's databases the same
+script gives the top's registers 625.2 ps (122.7 ps of skew) and the tiles'
+registers 633.7 ps (56.7 ps) at SS, and 385.4 and 397.1 ps at FF, so the two
+are now clocked together. In signoff_1 sign-off gives a skew
 of 111.5 ps among the top's own registers and 41.2 ps among the registers on
 port paths, against 47.15 ps, at the worst corner.
 
@@ -477,8 +480,9 @@ signoff_1, as in tile_eco_2).
      - signoff_1
      - in the IR share
    * - flat timing inside the top
-     - setup -79.0 ps at SS; hold -10.2 ps at FF, -6.2 ps across tile edges
-     - top_route_2
+     - hold -52.1 ps at FF at the sequencer inputs; setup +19.9 ps, hold
+       across tile edges +0.7 ps
+     - signoff_1
      - no
    * - ``make signoff`` from a clean checkout
      - stopped in the top's ECO after 3 h 12 min

@@ -179,11 +179,34 @@ at SS); sign-off, which reads its parasitics first, picked
 parasitics, the ECO's session sees +19.9 ps setup and -80.5 ps hold, as
 sign-off does.
 
+Flat timing and clock tree figures
+----------------------------------
+
+``make flat-timing clock-tree-figures`` with ``FLAT_TOP_NETLIST`` and
+``FLAT_TOP_SPEF`` naming 6_final, after the sign-off above:
+
+.. code-block:: text
+
+   flat timing SS setup: worst slack 19.9 ps
+   flat timing FF hold: worst slack -52.1 ps
+   flat timing FF hold: 73 violating endpoints of 169669
+       -52.1 ps  seq_mask[1] -> u_slot_ctrl.g_slot[0].g_used.u_state.mask_in[1]_reg/D
+   five worst paths crossing a tile boundary:
+         0.7 ps  plane_row_en[4]_reg/QN -> u_tile_r0c0/row_en_out[4]_reg/D
+
+   rdu_top  SS     clk     top registers      6237   551.5   625.2   674.2   122.7
+   rdu_top  SS     clk     tile registers    75232   602.0   633.7   658.6    56.7
+   rdu_top  FF     clk     top registers      6237   359.2   385.4   430.8    71.6
+   rdu_top  FF     clk     tile registers    75232   374.6   397.1   420.0    45.4
+
+The tiles' registers are now clocked 8.5 ps after the top's at SS (135 ps in
+top_route_1), and flat hold across tile edges is met (-6.2 ps in
+top_route_2). The only flat misses are the sequencer inputs.
+
 Not run
 -------
 
-The hand-off views and the project's checks (flat timing, clock tree
-figures, scan shift, reset simulation, gating and SLVT shares, utilization,
+The hand-off views and the project's other checks (scan shift, reset simulation, gating and SLVT shares, utilization,
 power figures, the top's floorplan targets) were not run on these databases.
 The top's static drop at the tile's sustained power (14.9 mW, see
 ``signoff/pending``) was not run.

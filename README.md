@@ -37,9 +37,10 @@ cause, is in `signoff/pending` and in the list below. The RTL is the one
 frozen at commit `68e48bd` (see RTL freeze in `doc/plan.rst`).
 
 Figures come from signoff_1 unless the table names another run. Checks that
-signoff_1 did not reach (flat timing, clock tree figures, power, scan shift,
-shares and utilization of the final databases) still give the figures of
-earlier runs, named in the last column.
+signoff_1 did not reach (power, scan shift, shares and utilization of the
+final databases) still give the figures of earlier runs, named in the last
+column. Flat timing and the clock tree figures were run on its databases
+afterwards.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,11 +58,11 @@ earlier runs, named in the last column.
 | top clock slew (TT) | 60 ps | 146.1 ps, 15 of 6,748 clock pins (183 in top_route_2) | signoff_1 (`6_final`) |
 | top slew on other pins (SS) | 320 ps | 378.9 ps, 4 pins | signoff_1 (`6_final`) |
 | top cells of its own | sign-off's bar 32,000 | 29,380 routed, of them 6,827 hold buffers | signoff_1 (`6_final`) |
-| clock insertion at SS, mean (skew) | reported | late arrivals with the 5% derate: top's registers 642.5 ps (238.4 ps), tiles' registers 648.5 ps (59.4 ps), tile alone 299.2 ps (43.6 ps) (`make clock-tree-figures`) | top_route_2 over tile_eco_2 |
+| clock insertion, mean (skew) | reported | late arrivals with the 5% derate, at SS: top's registers 625.2 ps (122.7 ps), tiles' registers 633.7 ps (56.7 ps), tile alone 299.2 ps (43.6 ps); at FF: 385.4 ps (71.6 ps), 397.1 ps (45.4 ps), 161.5 ps (34.0 ps) (`make clock-tree-figures`) | signoff_1 (`6_final`) |
 | channels between tiles | at most 10 um | 8.05 and 8.09 um | top_place_6 |
 | top outline | at most 195,000 um2 | 426.8 x 453.6 um (193,600 um2) | top_place_6 |
 | static IR drop | tile 1%, top 2% | tile 0.10% (0.29% over the sustained window, see `signoff/pending`); top 1.12%, with each tile at 4.67 mW and each macro at 8.33 mW | signoff_1 |
-| flat timing, both levels' netlists and SPEF | 0 | -79.0 ps setup at SS inside the top (the sequencer inputs), -10.2 ps hold at FF; across tile edges +38.1 ps setup and -6.2 ps hold (`make flat-timing`) | top_route_2 over tile_eco_2 |
+| flat timing, both levels' netlists and SPEF | 0 | setup +19.9 ps at SS; hold -52.1 ps at FF inside the top (73 endpoints, the sequencer inputs), +0.7 ps across tile edges and +6.4 ps inside the tiles (`make flat-timing`) | signoff_1 (`6_final`) |
 | SLVT share | at most 28% | 2.95% of 450,192 cells (`make check-slvt`) | tile_route_2, top_route_1 |
 | clock-gated flops | at least 95% | 99.51% (`make check-gating`) | tile_route_2, top_route_1 |
 | standard-cell power at TT, final netlists and SPEF, every pin annotated | | 267.1 mW full load, 5.2 mW idle, 85.5 mW partial load; plane store macros 69.2 mW apart, an estimate on their typical-only view (`doc/power.rst`) | tile_eco_2, top_route_2 |
@@ -93,8 +94,9 @@ Open, with the run that shows each (all listed in `signoff/pending`):
   (4.67 mW) where the sustained window draws 14.9 mW. The configuration now
   measures power over that window (the tile's drop there is 0.29%); the
   top's drop at that power has not yet been run.
-- The flat timing, clock tree, power, scan shift and share figures of the
-  table come from earlier runs: signoff_1 did not reach those checks.
+- The power, scan shift, utilization and share figures of the table come
+  from earlier runs: signoff_1 did not reach those checks, and only flat
+  timing and the clock tree figures were run on its databases afterwards.
 - Release 1.0 has not been made, since `make signoff` has not passed.
 
 ## Build and test

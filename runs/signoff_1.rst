@@ -97,7 +97,7 @@ left without an access point. The tile's ECO reroutes every signal net from
 the guides and has not met it since.
 
 Probes on a copy of the final database (``repair_timing`` only, no routing,
-2 threads) showed what the ECO needs:
+2 threads, with the SDC still read before the parasitics) showed:
 
 - a hold pass with ``-allow_setup_violations`` after the normal passes, and
   the sizing pass again: setup +1.2 ps and hold +5.0 ps on the extracted
@@ -108,8 +108,42 @@ Probes on a copy of the final database (``repair_timing`` only, no routing,
   left out.
 
 The ECO now reroutes every signal net from the guides, as the tile's does,
-and has the extra hold pass. That version ran on a copy of 6_final at 5
-threads (see below); it has not yet run inside ``make signoff``.
+reads the SDC after the parasitics (see the sign-off below) and has the
+extra hold pass. That version ran by hand on a copy of 6_final at 6 threads
+(``/var/cache/rdu-exp/eco2``, not kept), beside other runs, in 70 minutes:
+
+.. code-block:: text
+
+   worst slack max 19.9            (before the repair, as sign-off sees 6_final)
+   worst slack min -80.5
+   final |       0 |      78 |            0 |    +0.0% |   5.020 |   0.000 | tag_ref[14]_reg/SI
+   [INFO RSZ-0051] Resized 47 instances: 4 up, 0 up match, 0 down, 43 VT
+   eco: 36068 nets rerouted
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 router violations
+
+Sign-off's slack, clock and electrical checks on the result (``--only
+slack,electrical,clocks``, not recorded):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.011301 ns (at least 0), seq_mask[21] to u_slot_ctrl.g_slot[0].g_used.u_state.mask_in[21]_reg/D; 18 of 21630 endpoints miss
+   fail hold/func/FF: -0.003104 ns (at least 0), col_en[18]_reg/QN to col_en[26]_reg/SI; 3 of 21586 endpoints miss
+   fail slew/func/TT: 162.72 ps (at most 60), tile_rst_n[4]_reg/CLK; 15 of 6748 pins over
+   fail slew/func/SS: 4 pins over; worst _19173_/A 0.3781 ns (at most 0.32)
+
+The sequencer inputs' hold was met at SS and TT, but their buffers took the
+setup window: before the repair sign-off saw +27.6 ps of setup on
+``seq_ref[3]`` and -59.2 ps of hold at FF on ``seq_mask[1]``, and a buffer
+that adds a picosecond at FF adds about 1.6 at SS. Their registers are
+clocked after the mean at FF and before it at SS, because the balance's
+delay buffers (BUFx12f, 15.0 ps at SS and 10.3 ps at FF) change less from SS
+to FF than the gated trees that set the mean. The fix belongs in the
+balance: the port-register groups brought to the mean at both corners with
+two kinds of delay cell whose SS-to-FF ratios differ. The clock slew at
+``tile_rst_n[4]_reg`` comes from one balance net that drives 13 registers in
+the west band and this one 109 um away in a tile channel, and needs a clock
+wire repair after the balance at global route.
 
 Sign-off of the final database
 ------------------------------

@@ -32,7 +32,15 @@ checks. The top's routed database before the ECO (`6_final`) was then signed
 off from the same build with `signoff run --record` (the configuration's file
 names pointed at it): SIGNOFF FAIL, with 26 checks passed (DRC, LVS, routing, IR drop, bench, gate simulation, equivalence and mutants among them), hold and clock slew failed, slew on four pins open, and the run recorded in `runs/signoff.csv`. The ECO has since been changed (every
 signal net rerouted from the guides, the SDC read after the parasitics, one
-more hold pass), and ECO_TRIAL_LINE Every open item, with its figure and
+more hold pass). Its trial on a copy of signoff_1's routed top, outside make
+at 6 threads, saw the same reference register as sign-off (+19.9 ps setup and
+-80.5 ps hold before the repair) and reached +0.2 ps setup and +5.0 ps hold
+before rerouting. After the reroute (no router violation, no DRT-1231),
+sign-off's slack, clock and electrical checks on it gave hold -3.1 ps at FF on
+3 scan links and setup -11.3 ps at SS on 18 sequencer inputs, so the hold
+buffers there took the setup window. Those inputs need their registers
+clocked at the mean arrival at SS and FF alike, which the ECO cannot do.
+Every open item, with its figure and
 cause, is in `signoff/pending` and in the list below. The RTL is the one
 frozen at commit `68e48bd` (see RTL freeze in `doc/plan.rst`).
 
@@ -83,7 +91,12 @@ Open, with the run that shows each (all listed in `signoff/pending`):
   the SDC before the parasitics, so it picked a register 34 ps later than
   sign-off's and repaired against the wrong edge. Its hold repair also
   stopped at -11 ps on endpoints that kept 50 to 60 ps of setup. Both are
-  changed in the ECO (see signoff_1).
+  changed in the ECO (see signoff_1), whose trial then left setup -11.3 ps
+  and hold -3.1 ps: the `seq_mask` and `seq_slot` registers are clocked
+  after the mean at FF (about 14 ps for `mask_in[1]`) and before it at SS, and
+  the balance's delay buffers change less from SS to FF than the gated trees
+  that set the mean. The next step is a balance of the port-register groups
+  to the mean at both corners, with delay cells of two SS-to-FF ratios.
 - Top clock slew at TT, 146.1 ps on 15 pins at the reset tree registers
   (`tile_rst_n`), and 4 pins over 320 ps of slew at SS, among them the enable
   of the slot control's tag gate.

@@ -6,7 +6,9 @@ and each beam slot. Every cycle it can advance all 1,024 elements of one slot by
 a row term plus a column term, and it reports the carry out of each element's
 add as that element's advance flag. This page gives every port and register of
 ``rdu_top`` and the rules that a testbench or an integrator needs. The internal
-pipeline, floorplan and budgets are in the plan.
+pipeline, floorplan and budgets are in the design specification (Receive-delay
+update engine: design specification, sections Pipeline and latency, Floorplan
+and Budgets).
 
 Clocks and resets
 -----------------
@@ -38,6 +40,11 @@ Clocks and resets
        runs through chain k of the four tiles of tile column C), chains 16 and
        17 are in the fabric domain. ``scan_out`` is 0 until the chains are
        stitched in the layout.
+
+These pins stand on the north edge. ``clk``, ``rst_n`` and ``scan_en`` sit over
+the channel between tile columns 1 and 2, ``fab_clk`` and ``fab_rst_n`` in the
+north-west corner with the other fabric ports, scan chains 4C to 4C + 3 over
+tile column C, and chains 16 and 17 in the north-west corner.
 
 The two clocks are asynchronous to each other. At power-up both resets must be
 held low for at least 4 cycles of their clock while the clocks run. Each reset

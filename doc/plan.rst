@@ -66,14 +66,22 @@ registered wake bit or the registered valid, so the valid register also clears.
 A root clock gate over the element and flag registers opens from the registered
 valid, one cycle after the input registers load.
 
+The input registers also hold the element selects, decoded from the tag and the
+row enables for each element row: an active bit, and an update enable and a read
+select for each slot (72 flops). Each element only adds its column enable to
+them, so the slot decode and its fanout stay out of the adder's cycle (run
+tile_place_4, where the decode in the element cycle had missed setup by 3.5 ps
+at placement).
+
 Flags move south. A tile takes 192 flags from the tile north of it and sends 256
 south: ``flag_out = {flag_in[191:0], own[63:0]}``, all registered. Tile row 0
 gets zeros on ``flag_in``. The element at tile-local row r and column c owns flag
 ``own[8r + c]``.
 
-Every tile input goes straight into a register and every output comes straight
-from one, so the tile's port budgets are simple. The tile takes a synchronous,
-pipelined ``rst_n`` from the top and registers it once.
+Every tile output comes straight from a register, and every input goes into
+one, the tag and row enables through the small decode of the element selects,
+so the tile's port budgets are simple. The tile takes a synchronous, pipelined
+``rst_n`` from the top and registers it once.
 
 Top
 ---
@@ -202,15 +210,19 @@ Clock trees
 
 Inside the tile, 4,096 of the 4,702 registers sit behind the 256 element
 gates, 16 to a gate. Each element gate is an ICGx5 and drives its registers
-directly, with at most 45 ps of clock slew at TT. The tree builder makes trees
-only below the two root gates, whose sinks are the element gates and the 604
-ungated registers, with a buffer at least every 20 um, so that no first-level
-net spans the tile. Any register or gate that the builder leaves on a net that
+directly. On the placement estimate no clock pin behind an ICGx5 saw more than
+45 ps of slew at TT, where ICGx3 left 354 pins over 50 ps (run tile_route_3),
+and the routed tile's worst clock pin slew at TT is 53.3 ps in sign-off against
+the 60 ps limit (same run). The tree builder makes trees only below the two
+root gates, whose sinks are the element gates and the 604 ungated registers,
+with a buffer at least every 20 um, so that no first-level net spans the
+tile. Any register or gate that the builder leaves on a net that
 also drives buffers gets a leaf buffer of its own. The flow then measures
 every register's clock arrival at SS and delays whatever is early: first the
 input gate's branch against the root gate's, then every register group more
 than half a buffer (7 ps) ahead of the root branch's mean, one buffer a round.
-After the tree the registers sit 300 to 351 ps after the tile's pin at SS. The
+After the tree the registers sat 300 to 351 ps after the tile's pin at SS, with
+285 delay and leaf buffers added (placement estimate, run tile_route_3). The
 scan chains are then stitched again, each keeping its flops and its ports,
 so that the flops on one clock net follow each other and only the links
 between nets can see skew. The tile's views carry the insertion delay as its
@@ -243,9 +255,10 @@ made the tile tree 135 ps faster than on M4 to M7 (run top_cts_5).
 
 The builder's H-tree on a band 128 um long and 13 um high put leaf buffers up
 to 105 um from their registers, and a gate whose registers lie in two bands
-stood 40 um from the root of its own tree. So every buffer of the ``clk``
-trees, and every gate, is moved to the middle of its loads after the tree is
-built, the leaves first, and long clock wires are repaired only then.
+stood 40 um from the root of its own tree (run top_route_2, read in
+top_cts_6). So every buffer of the ``clk`` trees, and every gate, is moved to
+the middle of its loads after the tree is built, the leaves first, and long
+clock wires are repaired only then.
 
 The flow balances the trees twice, after the tree on clock wires estimated on
 M5 and again on global-route parasitics. The unit of the balance is a group
@@ -262,10 +275,25 @@ point. The target is the later of the tiles' registers and the arrival below
 which 95% of the top's registers lie. A buffer chain changes its delay from SS
 to FF less than a tree with its gate and wires does, so a group balanced at
 SS alone was 29 ps late at FF, where the sequencer's inputs then met hold only
-by breaking setup. Each group therefore gets the mean of the buffer counts
-that SS and FF ask for. ``fab_clk`` gets the same balance, after the builder's
-own chain of delay buffers in front of its ungated registers, which left them
-240 ps behind the gated ones, is tapped earlier.
+by breaking setup (run top_cts_6). Each group therefore gets the mean of the
+buffer counts that SS and FF ask for. An early group gets its delay buffers at
+its delay point, a late group moves up one stage of its tree, and the tile
+tree is delayed at its root if the tiles are early. The balance never removes
+a cell, because deleting a buffer stopped the parasitics estimate (EST-0104).
+``fab_clk`` gets the same balance, after the builder's own chain of delay
+buffers in front of its ungated registers, which left them 240 ps behind the
+gated ones, is tapped earlier.
+
+In signoff_1 the ``clk`` group means lay between 633.7 and 705.0 ps at SS and
+between 409.6 and 473.8 ps at FF after the tree, and between 648.1 and 713.8
+ps at SS and 419.1 and 472.0 ps at FF at global route. Sign-off of its routed
+top gave a port register skew of 41.2 ps against 47.15 ps. The mean of the two
+counts is a compromise, though. The sequencer's capture registers are clocked
+about 14 ps before the mean arrival at SS and 14 ps after it at FF
+(``mask_in[1]`` at 615.2 and 374.2 ps against 629.2 and 359.8 ps, without
+derates), because the delay buffers (BUFx12f, 15.0 ps at SS and 10.3 ps at FF)
+change less from SS to FF than the gated trees that set the mean. This is the
+cause of the top's open hold miss at the sequencer inputs.
 
 Floorplan
 ---------
@@ -273,8 +301,10 @@ Floorplan
 Tile: near square, sized for 52% utilization after routing, with the elements
 in an 8 x 8 grid in data-flow order. The west and east pins stand at the same
 y, the north and south pins at the same x, and the flag pins are interleaved so
-that ``flag_in[k]`` and ``flag_out[k + 64]`` sit on neighbouring tracks. Routing
-uses M1 to M6, with the power pins on M6.
+that ``flag_in[k]`` and ``flag_out[k + 64]`` sit on neighbouring tracks.
+``clk``, ``rst_n`` and ``scan_en`` stand at the middle of the north edge, and
+scan chain k enters at the north and leaves at the south of quarter k. Signals
+are routed on M2 to M6, and the power pins are on M6.
 
 Top: the 4 x 4 tile array at a pitch of the tile width plus a channel of 8 um
 (the limit is 10 um), with abutting ports aligned across the channels. The eight
@@ -286,8 +316,11 @@ that their pin edges face each other. The macros are never turned, so their M4
 pins and power stripes keep M4's preferred direction. Slot control and the
 sequencer pins are at the middle of the west edge, the AHB and plane stream
 logic and pins in the north-west corner, and the flag aligner with the 1,027 flag
-pins along the south edge. Top signals use M1 to M7, and only M7 over the tiles.
-M8 and M9 carry the power mesh.
+pins along the south edge. ``clk``, ``rst_n`` and ``scan_en`` stand on the north
+edge over the channel between tile columns 1 and 2, where the tile tree's trunk
+starts, and the compute scan chains 4C to 4C + 3 enter and leave on the north
+edge over tile column C. Top signals are routed on M2 to M7, and only M7 crosses
+the tiles. M8 and M9 carry the power mesh, with its pins on M9.
 
 The first synthesis gave 20,235 cells for the tile with four slots, so
 ``SLOTS`` stays at the planned 4 (three slots would give about 15,700, further
@@ -328,8 +361,13 @@ Budgets
        in the south band
    * - plane stream and AHB ports
      - 1.0 ns outside, of 2.0 ns
+   * - top scan ports
+     - 94 ps outside (a tenth of the period) in ``func``, where the chains
+       carry nothing, and 5.0 ns (half the shift period) in ``shift``
+   * - hold at the top's ports
+     - 0 ps outside at every port, counted from the mean clock arrival
    * - crossings and asynchronous inputs
-     - at most 0.943 ns, held by ``set_max_delay``
+     - at most 0.943 ns, held by ``set_max_delay``, with no hold check
    * - static IR drop
      - 3% of the rail in total: 1% in the tile and 2% at the top, counting 4 mW
        for each plane store macro and, at each tile's M6 supply pins, that tile's
@@ -340,23 +378,110 @@ Budgets
    * - clock gating
      - at least 95% of flops behind a clock gate over both levels
 
-The tile's port budgets add up to the 915 ps left after the setup uncertainty. A
-budget of 55% outside and 45% inside would have added up to 944 ps.
+Every port budget counts from the clock arrival of the register nearest the
+level's mean register clock arrival, which the SDC finds when it is read after
+the clock tree is built. A session must read its parasitics before the SDC,
+or it counts from another register (see Timing repair). The tile's port budgets
+add up to the 915 ps left after the setup uncertainty. A budget of 55% outside
+and 45% inside would have added up to 944 ps.
+
+The IR drop limits count 4 mW for each plane store macro. Sign-off adds that
+figure to the 4.33 mW that the macro's Liberty view already gives, so the drop
+is computed with 8.33 mW a macro, which is on the safe side. The tiles are
+counted at the power of the tile's own sign-off over the sustained stepping
+window of the workload run (``window_start_ns`` to ``window_end_ns``), because
+over the whole run, with its set-up, a tile draws only 4.67 mW (tile_eco_2)
+against 14.9 mW in the window (signoff_1). The top's drop at that power has
+not yet been run.
 
 For hold, every tile input is driven by a port register of a neighbouring
-tile or of the top, and every output drives one. Such a register's clock to
-QN at FF, with the early derate of 0.95 and the 4 fF port load, is at least
-28 ps (SDFHx1). The top's tile tree is an H-tree whose last buffers each
-drive two tile pins, and it must hold the tiles' clock pins within 10 ps of
-each other at FF. An output therefore has to change no earlier than 28 ps
-after the tile's mean clock arrival (``set_output_delay -min -28``), and an
-input can be counted from 28 - 10 = 18 ps after it (``set_input_delay -min
-18``). Each tile checks its own side: the output registers must not be
-clocked so early that the 28 ps is lost, and the input registers not so late
+tile or of the top, and every tile output drives one. The minimum budgets
+follow from the earliest that such a register can change, and from how far
+apart the top's tree may clock two tiles.
+
+The port registers are scan flops of the SDFH family, which repair never
+swaps (``SDF*`` is kept out of it). Their clock-to-QN is read from the
+platform's FF Liberty at the smallest clock slew of its tables (5 ps), since
+a faster clock edge gives a faster output. At the 4 fF port
+load of the SDC the fastest of them is SDFHx2 in SLVT, at 31.9 ps, and in LVT
+and RVT, which synthesis maps, they take 37.2 ps and more. The budget counts
+28 ps, which is what SDFHx1 in SLVT gives at the lighter load of 2.88 fF with
+the early derate, so about 2 ps are kept in hand at the SDC's load. The top's
+tile tree is an H-tree whose last buffers each drive two tile pins, and it
+must hold the tiles' clock pins within 10 ps of each other at FF. That 10 ps
+is a plan figure, and no check of the flow measures it alone. The
+neighbour that drives an input may therefore be clocked up to 10 ps before
+the tile that receives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - clock-to-QN at FF, SDFHx2 SLVT, 5 ps clock slew, 4 fF
+     - 31.9 ps
+   * - with the early derate of 0.95
+     - 30.3 ps
+   * - clock-to-QN counted by the budget (SDFHx1 SLVT at 2.88 fF, 29.4 ps,
+       with the derate)
+     - 28 ps
+   * - output budget, the output must change at least 28 ps after the tile's
+       mean clock arrival
+     - ``set_output_delay -min -28``
+   * - spread of the tile clock pins allowed by the top's tree, FF
+     - 10 ps
+   * - input budget, the input changes at least 28 - 10 ps after the tile's
+       mean clock arrival
+     - ``set_input_delay -min 18``
+
+Both modes of the tile's SDC use these values, and the tile's sign-off
+configuration gives the same budgets for every port (``input_ns`` of 0.018
+and 0.503 ns, ``output_ns`` of -0.028 and 0.503 ns, with a BUFx2 driver and a
+4 fF load). The 8 ps hold uncertainty comes on top of them in every check.
+The skew is counted once, on the input side, so the two sides meet across a
+tile edge. Each tile checks its own side. Its output registers must not be
+clocked so early that the 28 ps is lost, and its input registers not so late
 that 18 ps is not enough. Flat timing of both levels checks the sum across
-every tile edge at FF. With budgets of 0 ps on both sides, the tile's flow
-had put 3,259 hold cells at its port registers and on scan links (run
-tile_route_2).
+every tile edge at FF, which gave +0.7 ps in signoff_1. The spread of the
+tile clock pins alone is recorded only for the first version of the tile
+tree, on placement parasitics, where the sixteen pins arrived within 0.4 ps
+of each other at SS and FF (run top_cts_4).
+
+With budgets of 0 ps on both sides, the tile's flow had put 3,259 hold cells
+at its port registers and on scan links (run tile_route_2). With these
+budgets, the balanced tree and the chains stitched again by clock net, it put
+566 (run tile_route_3).
+
+Timing repair
+-------------
+
+Both levels repair setup at SS and hold at FF in one session, after the clock
+tree and again on global-route parasitics, with margins of 5 ps for setup and
+8 ps for hold. In the tile, 5 ps of the hold margin cover the 4 to 6 ps by
+which hold inside a tile reads worse in flat timing of the top than in the
+tile alone. ``scan_en`` is freed for the hold repair, so that the chains'
+links, which only the shift mode times, are repaired in the same pass. The
+tile may use the HB delay cells from the start. The top repairs hold with
+plain buffers first and leaves to the HB cells only what is left, because an
+HB cell adds about 2.7 times its FF delay at SS. With them the repair stalled
+at -30 ps on the sequencer inputs, where plain buffers left -3.6 ps (run
+top_cts_6).
+
+Each level then has a timing ECO on its routed database, whose result
+(``7_eco``) is the database that is signed off and handed off. It reads the
+routed database with its extracted SPEF at SS and FF, repairs hold by buffers
+with ``scan_en`` freed, and then removes the wires of every signal net and
+lets the detailed router rebuild them from the global route's guides. The
+tile's ECO repairs hold alone, with a margin of 5 ps. The top's also repairs
+setup, by Vt swaps and sizing only, before and after its hold passes.
+Rerouting only the nets of new or moved cells had stopped with DRT-1231, a
+pin left without an access point (tile_eco_1, and the top's ECO in
+signoff_1). The top's ECO reads the SDC after the parasitics, because read
+before them it picked a reference register 34 ps later at SS than sign-off's,
+and the sequencer inputs were repaired against the wrong edge (signoff_1). It
+also has a last hold pass that may take setup, followed by a sizing pass that
+gives setup back. The tile's ECO added one hold cell and gave SIGNOFF PASS
+(run tile_eco_2). The top's has not yet run to the end in ``make signoff``.
 
 Sizes
 -----
@@ -368,23 +493,27 @@ Sizes
      - Count
    * - element registers in a tile
      - 64 x (4 x 16 + 1) = 4,160
-   * - input registers in a tile
-     - 128 + 8 + 4 + 128 + 8 = 276
+   * - input registers in a tile, with the element selects
+     - 128 + 8 + 4 + 128 + 8 + 8 x 9 = 348
    * - flag pass registers in a tile
      - 192
+   * - flops in a tile, with its wake and reset registers
+     - 4,702 (run synth_1)
    * - flops in the sixteen tiles
-     - about 74,000
+     - 75,232
    * - plane register at the top
      - 1,024 plus the tag
    * - skew registers
-     - (0 + 1 + 2 + 3) x (128 + 8 + 4) rows and (0 + 1 + 2 + 3) x (128 + 8)
-       columns, 1,656 in all
+     - (0 + 1 + 2 + 3) x (128 + 8) for the rows and as many for the columns,
+       and 3 x 4 for the tag, which the rows share, 1,644 in all
    * - aligner and output registers
      - (3 + 2 + 1) x 256 + 1,027 = 2,563
 
 Almost every flop sits behind a clock gate. The ungated ones are the
 synchronizers, the tiles' wake and reset registers, and the sequencer and AHB
-port registers, well under 5% of about 80,000.
+port registers, 398 of the 81,980 flops of both levels (6,748 at the top, run
+synth_1), or 0.49% (``make check-gating`` on the final netlists of
+tile_route_2 and top_route_1).
 
 Power plan
 ----------
@@ -402,7 +531,10 @@ Each tile has four chains. At the top, chain k of the four tiles of tile column 
 are stitched into top chain 4C + k, which also takes the top's own compute flops.
 Chains 16 and 17 hold the fabric domain's flops. Reset synchronizers stay out of
 the chains, and no chain ends on a synchronizer's first stage. The clock gates'
-test enable is ``scan_en``.
+test enable is ``scan_en``. In run top_scan_1 each compute chain took its four
+tile chains and 389 or 390 of the top's flops, and the fabric chains 251 and
+252 flops. The tile's chains are stitched again after its clock tree, each
+keeping its flops and its ports (see Clock trees).
 
 RTL freeze
 ----------

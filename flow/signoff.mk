@@ -5,7 +5,7 @@
 # Under make -j the stages run in two lanes:
 #
 #   tile flow (8 threads)
-#   tile sign-off (5)       beside  top flow (8)
+#   tile sign-off (5)       beside  top flow (10)
 #   top sign-off (9)        beside  hand-off views (6), then the project's checks (6)
 #
 # The threads of stages that can run together add up to 15 at most. Each
@@ -14,10 +14,11 @@
 # those that need its database are skipped, and build/signoff/summary.txt
 # gives each stage's times and result, and each level's verdict.
 
-# The flows keep the 8 threads of the recorded runs, since the placer and
-# router give other results at another count.
+# Each flow keeps one thread count, since the placer and router give other
+# results at another. The top's detailed routes take most of its time, and
+# it runs alone once the tile's sign-off is done, so it takes 10.
 TILE_THREADS ?= 8
-TOP_THREADS ?= 8
+TOP_THREADS ?= 10
 SIGNOFF_TILE_THREADS ?= 5
 SIGNOFF_TOP_THREADS ?= 9
 HANDOFF_THREADS ?= 6

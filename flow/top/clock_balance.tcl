@@ -67,7 +67,24 @@ proc clock_band_of {iterm} {
   return none
 }
 
+# The middle of the given pins, in um
+proc pins_centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
+}
+
 # count delay buffers in series in front of the given load pins
+# The chain stands at the middle of its loads. Placed at the first load, one
+# chain drove registers up to 109 um away on the west band, and their clock
+# pins broke the clock slew limit at TT (162.7 ps against 60 ps, run
+# signoff_1 after its ECO).
 set clock_balance_count 0
 proc delay_loads {iterms count master} {
   global clock_balance_count
@@ -75,9 +92,9 @@ proc delay_loads {iterms count master} {
   foreach iterm $iterms {
     lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
-  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set location [pins_centroid $iterms]
   for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $master -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    insert_buffer -buffer_cell $master -load_pins $pins -location $location \
       -buffer_name clock_balance_$clock_balance_count -net_name clock_balance_net_$clock_balance_count
     incr clock_balance_count
   }
@@ -165,7 +182,11 @@ proc clock_groups {clock} {
         set key "gate [$gate getName]"
         set sink [$gate findITerm CLK]
       } else {
-        set key "net [$net getName]"
+        # Registers on one net are grouped by square of the floorplan, so
+        # that each square's chain stands beside its registers.
+        lassign [$iterm getAvgXY] found x y
+        set bin [ord::microns_to_dbu $::clock_group_square]
+        set key [format "net %s @%d,%d" [$net getName] [expr {$x / $bin}] [expr {$y / $bin}]]
         set sink $iterm
       }
     }
@@ -210,6 +231,19 @@ proc clock_gate_of {iterm} {
     set net [$input getNet]
   }
   return NULL
+}
+
+# Distance from the sinks' middle to the driver of their net, in um
+proc driver_distance {sinks} {
+  set driver [net_driver [[lindex $sinks 0] getNet]]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  lassign [pins_centroid $sinks] x y
+  set box [$driver getBBox]
+  set driver_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set driver_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
 }
 
 # Move a late group one stage up its tree, off a tree or repair buffer that
@@ -363,7 +397,8 @@ proc balance_clock_groups {clock view_dir master steps estimate_command report_f
       set mean [dict get $means $key]
       # The first buffer of a chain adds more than a step, so the count is
       # rounded down a little, and a group late by two steps or more moves up
-      # one tree stage a round.
+      # one tree stage in each of the first two rounds. A third move of two
+      # lone registers in the north band stopped the estimate (EST-0104).
       set steps_early [balance_count $mean $target $steps]
       set count [expr {int(floor($steps_early + 0.3))}]
       set action ""
@@ -371,7 +406,13 @@ proc balance_clock_groups {clock view_dir master steps estimate_command report_f
         delay_loads $sinks $count $master
         incr added $count
         set action "+$count buffers"
-      } elseif {$steps_early < -2 && [advance_sinks $sinks]} {
+      } elseif {$round == 1 && [driver_distance $sinks] > $::clock_group_square} {
+        # A square of registers far from its net's driver gets one buffer
+        # beside it for the slew, however late it is.
+        delay_loads $sinks 1 $master
+        incr added
+        set action "+1 buffer beside it"
+      } elseif {$round < 3 && $steps_early < -2 && [advance_sinks $sinks]} {
         incr moved
         set action "up one stage"
       }

@@ -3,7 +3,23 @@ source flow/platform.tcl
 source flow/top/settings.tcl
 source flow/top/clock_balance.tcl
 
-set eco_hold_margin 5
+# The margin: three scan links repaired to +5 ps here came out of the
+# reroute at -3.1 ps at FF (ECO trial on signoff_1's routed top).
+set eco_hold_margin 10
+set eco_setup_margin 20
+
+# Hold is repaired with SLVT buffers. On a sequencer input the window is
+# narrow: at SS the port budget counts from the reference register's late
+# clock and the capture register's early clock, about 90 ps apart on 580 ps
+# of tree, and at FF the other way round. A buffer's fall delay at FF against
+# its fall at SS is 0.455 for BUFx2 RVT and 0.556 for SLVT (Liberty, chain
+# of six, 20 ps in), so each ps of hold bought at FF costs 2.2 ps of setup at
+# SS in RVT and 1.8 in SLVT. The ECO trial's six RVT buffers on seq_mask[21]
+# left hold at FF +21 ps (a session on sign-off's parasitics) and setup at
+# SS -11.3 ps (sign-off's slack check).
+# No hold cell is used: an HB4xp67 adds 63 ps at SS, and one on seq_mask[11]
+# took setup to -23.3 ps after the reroute (ECO trial with hold cells).
+set eco_hold_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 
 set top_dir $::env(TOP_DIR)
 set reports $top_dir/reports
@@ -38,20 +54,24 @@ set_dont_touch $clock_nets
 repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal
 
-# Hold, plain buffers first, as in the flow
+# Hold with SLVT buffers
 # scan_en is freed, so that the chains' links are repaired too.
 unset_case_analysis [get_ports scan_en]
+set_dont_use {BUF*_ASAP7_75t_* HB*_ASAP7_75t_*}
+unset_dont_use $eco_hold_buffers
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
-set_dont_use $dont_use_cells
 
 # The repair above stopped at -11 ps on sequencer inputs whose endpoints
 # still had 50 to 60 ps of setup. One more pass may take setup, and sizing
 # gives it back below.
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -allow_setup_violations
+unset_dont_use {BUF*_ASAP7_75t_* HB*_ASAP7_75t_*}
+set_dont_use $dont_use_cells
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+
+# The reroute below took 14 to 23 ps of setup from the sequencer inputs in
+# the ECO trials, so the sizing after the hold passes keeps a margin.
+repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal
 unset_dont_touch $clock_nets
 

@@ -51,8 +51,12 @@ report_clock_skew -setup -scenes slow -digits 1 > $reports/5_1_grt_skew_balanced
 # to 337 ps of slew. The clock trees are kept out of it, as after the tree.
 set clock_nets [clock_tree_nets]
 set_dont_touch $clock_nets
+# The slew margin: four pins that met the limit here came out of detailed
+# routing at up to 379 ps against 320 ps at SS (run signoff_1), among them a
+# clock gate's enable. Repaired after detailed routing instead, in the ECO,
+# repair_design left wire-load estimates in the session.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]

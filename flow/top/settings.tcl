@@ -28,7 +28,7 @@ set routing_adjustment 0.25
 
 # Clock tree
 # Clock wires are estimated on M5 (19 ohm/um), not at the platform's
-# 51 ohm/um, and routed on M4 to M7.
+# 51 ohm/um, and routed on M6 and M7.
 set clock_wire_layer M5
 set clock_routing_layers M6-M7
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -60,6 +60,13 @@ set delay_buffer_step 17.0
 set delay_buffer_steps {slow 15.0 fast 10.3}
 # The builder's own delay buffers on fab_clk add about 15 ps each at SS.
 set fab_chain_step 15.0
+# Registers on one tree net without a gate are balanced by square of this
+# side (um), each square with its own chain.
+set clock_group_square 40.0
+
+# Electrical repair on global-route parasitics, in percent of each limit
+set slew_margin 20
+set cap_margin 10
 
 # Timing repair after the tree
 set setup_margin 5

@@ -159,7 +159,7 @@ targets, the four-state reset simulation, the reset synchronizer check, flat
 timing, clock tree figures, the scan shift simulations of both levels and the
 power figures. Its stages run in two lanes with fixed thread counts: the
 tile's flow (8 threads), then the tile's sign-off (5) beside the top's flow
-(8), then the top's sign-off (9) beside the hand-off views and the checks (6).
+(10), then the top's sign-off (9) beside the hand-off views and the checks (6).
 A stage that fails stops only the stages that need its database, and
 `build/signoff/summary.txt` gives each stage's times and result and both
 verdicts. Commit `runs/signoff.csv` after it. `make release` then runs

@@ -44,3 +44,7 @@ signoff_1,rdu_top,cts,-4.2,-4.3,-5.9,,,,,make signoff; same tree as top_route_3;
 signoff_1,rdu_top,global_route,-6.9,-6.9,-18.1,0,,,,2304 more hold buffers; groups 648.1-713.8 ps SS and 419.1-472.0 ps FF
 signoff_1,rdu_top,final,-6.7,-9.1,-48.8,0,0,,29380,hold at sequencer inputs; 4 slew violations; 6827 hold buffers in all
 signoff_1,rdu_top,eco,,,,,,,,hold left at -11.0 ps; detailed route stopped with DRT-1231 in its 2nd iteration; top-flow failed
+top_cts_7,rdu_top,cts,-9.5,-16.6,-4.3,,,,,trial on signoff_1's placement; clk chains by 40 um square; 552 clk delay buffers; 4520 hold buffers
+top_cts_7,rdu_top,global_route,-12.8,-18.0,-14.1,0,,,,trial; groups 655.6-713.1 ps SS and 416.9-449.3 ps FF; slew margin 20%; 2199 hold buffers
+top_eco_3,rdu_top,eco,-23.3,,-10.4,,0,,,trial on signoff_1's 6_final; SLVT buffers and hold cells; HB4xp67 of 63 ps on seq_mask[11]
+top_eco_4,rdu_top,eco,2.3,0.0,-11.8,,0,,,trial on signoff_1's 6_final; SLVT buffers only; setup margin 20; hold miss at tile_rst_n[4] of signoff_1's tree

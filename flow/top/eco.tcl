@@ -7,7 +7,6 @@ source flow/top/clock_balance.tcl
 # reroute at -3.1 ps at FF (ECO trial on signoff_1's routed top).
 set eco_hold_margin 10
 set eco_setup_margin 20
-set eco_clock_pin_distance 60.0
 
 # Hold is repaired with SLVT buffers. On a sequencer input the window is
 # narrow: at SS the port budget counts from the reference register's late
@@ -48,27 +47,6 @@ report_worst_slack -min -digits 1 >> $reports/7_eco_before.txt
 
 remove_fillers
 global_route -start_incremental
-
-# Clock pins far from their driver
-# The tree builder hung col_en[5]_reg 85 um from the leaf buffer of its gate's
-# tree, and its clock pin came out at 106.8 ps of slew at TT against 60 ps
-# (run signoff_2). A register or gate clock pin more than 60 um from its
-# driver gets a buffer beside it.
-set far_clock_pins {}
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    continue
-  }
-  if {[driver_distance [list $clock_pin]] > $eco_clock_pin_distance} {
-    lappend far_clock_pins $clock_pin
-  }
-}
-foreach clock_pin $far_clock_pins {
-  insert_buffer -buffer_cell $delay_buffer -load_pins [list [db_pin $clock_pin]] \
-    -location [pins_centroid [list $clock_pin]] -buffer_name eco_clock_buffer_ -net_name eco_clock_net_
-}
-puts "eco: [llength $far_clock_pins] clock pins buffered beside their registers"
 
 # Setup by Vt swaps and sizing, without new buffers
 set clock_nets [clock_tree_nets]

@@ -17,12 +17,12 @@ Source
    * - Item
      - Source
    * - tile netlist and SPEF
-     - run tile_eco_2, the signed-off tile (``7_eco.v``, ``7_eco.spef``)
+     - run signoff_2, the signed-off tile (``7_eco.v``, ``7_eco.spef``)
    * - top netlist and SPEF, tile views
-     - run top_route_2 (``6_final.v``, ``6_final.spef``, ``views/rdu_tile.lef``
+     - run signoff_2 (``7_eco.v``, ``7_eco.spef``, ``views/rdu_tile.lef``
        and ``views/rdu_tile_TT.lib``)
    * - flow, bench and scripts
-     - commit ``5a6a8ed``
+     - commit ``4c04d34``, in the checks stage of ``make signoff``
    * - corner
      - TT: the kit's TT NLDM libraries (RVT, LVT, SLVT) at 0.7 V and 25 C;
        ``clk`` at 943 ps, ``fab_clk`` at 2.0 ns, propagated clocks
@@ -34,7 +34,7 @@ Source
        987, 774 and 985 cycles of ``clk``. Each run passes the bench's checks
        on the netlists.
    * - annotation
-     - 100% in every run at both levels: 99,118 of 99,118 pins of the top,
+     - 100% in every run at both levels: 111,242 of 111,242 pins of the top,
        and 84,720 of 84,720 pins in each of the sixteen tiles, each tile with
        its own activity. The check fails under 95% in any run at either level.
 
@@ -55,17 +55,17 @@ the tile's netlist and SPEF with that instance's activity.
      - Idle
      - Partial load
    * - top's own cells
-     - 24.41
-     - 3.83
-     - 13.57
+     - 33.32
+     - 12.12
+     - 22.12
    * - tiles, 16 instances
      - 242.65
      - 1.39
      - 71.98
    * - total
-     - 267.06
-     - 5.21
-     - 85.54
+     - 275.97
+     - 13.51
+     - 94.10
 
 .. list-table::
    :header-rows: 1
@@ -76,14 +76,14 @@ the tile's netlist and SPEF with that instance's activity.
      - Result
    * - idle
      - at most 15%
-     - 2.0%
+     - 4.9%
      - within the limit
    * - partial load
      - at most 40%
-     - 32.0%
+     - 34.1%
      - within the limit
 
-Of the full load, 157.6 mW is internal power, 109.0 mW switching power and
+Of the full load, 164.9 mW is internal power, 110.6 mW switching power and
 0.5 mW leakage. Each tile draws 15.0 to 15.4 mW at full load and 0.09 mW at
 idle. In the partial run the two slots step in two cycles of every four, and
 the quarter aperture (rows and columns 8 to 23) covers the four middle tiles,
@@ -92,7 +92,12 @@ because their input registers still load and pass the terms and tags east and
 south on every step. On the first routed databases (tile_route_2 and
 top_route_1) the same runs gave 297.3, 9.6 and 93.3 mW, so the signed-off
 tile's clock tree, with no buffers below the element gates and a fifth of the
-hold cells, saved 30 mW at full load and 4 mW at idle.
+hold cells, saved 30 mW at full load and 4 mW at idle. The top's own cells
+draw 8.3 mW more at idle than in top_route_2 (3.8 mW). The cells were not
+broken down, but the likely cause is the balance by register group that came
+after top_route_2: its 1,221 delay buffers (991 in signoff_1) stand ahead of
+the clock gates or on ungated registers, so they toggle on every cycle, idle
+or not.
 
 Plane store macros
 ------------------
@@ -110,14 +115,12 @@ Refreshing the figures
 ``make power-figures`` runs the activity (``make power-activity``, once for
 each new netlist) and then the figures, and fails if a pin share is under 95%
 or a ratio is over its limit. It reads the final databases in ``build/`` by
-default, which are now the top's ECO database (``7_eco``). The figures on
-this page were made before the top had an ECO, from ``6_final`` of
-top_route_2, so they are repeated by naming those files in
-``POWER_TOP_NETLIST`` and ``POWER_TOP_SPEF``; other databases are named with ``POWER_TILE_NETLIST``,
+default, the ECO databases (``7_eco``) of both levels, as the figures on
+this page were made. Other databases are named with ``POWER_TILE_NETLIST``,
 ``POWER_TILE_SPEF``, ``POWER_TOP_NETLIST``, ``POWER_TOP_SPEF``,
 ``POWER_TILE_LEF`` and ``POWER_TILE_LIB``, and the output folder with
 ``POWER_DIR``. The summary is ``$(POWER_DIR)/figures/summary.txt``, and the
 figures of each tile instance and of the top, with their internal, switching
 and leakage parts and their annotated pins, are in ``rdu_tile.txt`` and
-``rdu_top.txt`` beside it. At ``POWER_JOBS=4`` the activity took 23 minutes
-(10 to build the simulation, 9 to compile it) and the figures 13 minutes.
+``rdu_top.txt`` beside it. In signoff_2 the checks stage, with the activity
+at ``POWER_JOBS=3`` beside the other checks, took 30 minutes in all.

@@ -48,3 +48,9 @@ top_cts_7,rdu_top,cts,-9.5,-16.6,-4.3,,,,,trial on signoff_1's placement; clk ch
 top_cts_7,rdu_top,global_route,-12.8,-18.0,-14.1,0,,,,trial; groups 655.6-713.1 ps SS and 416.9-449.3 ps FF; slew margin 20%; 2199 hold buffers
 top_eco_3,rdu_top,eco,-23.3,,-10.4,,0,,,trial on signoff_1's 6_final; SLVT buffers and hold cells; HB4xp67 of 63 ps on seq_mask[11]
 top_eco_4,rdu_top,eco,2.3,0.0,-11.8,,0,,,trial on signoff_1's 6_final; SLVT buffers only; setup margin 20; hold miss at tile_rst_n[4] of signoff_1's tree
+signoff_2,rdu_tile,eco,16.4,0.0,4.9,0,0,3796,22958,make signoff at 4c04d34 on a tile built by make signoff-tile-flow at 2f19219; SIGNOFF PASS recorded; --release PASS
+signoff_2,rdu_top,cts,-9.5,-16.6,-4.3,,,,,make signoff; groups 632.3-713.0 ps SS and 409.6-479.6 ps FF; 4520 hold buffers
+signoff_2,rdu_top,global_route,-9.2,-9.2,-55.5,0,,,,630 more hold buffers; groups 664.9-719.8 ps SS and 421.6-453.9 ps FF; no pin over a limit
+signoff_2,rdu_top,final,11.7,0.0,-62.8,0,0,,,hold misses at the sequencer inputs only
+signoff_2,rdu_top,eco,6.1,0.0,1.9,0,0,4749,31118,sign-off: setup and hold met; 1 clock pin over 60 ps at TT; stale pending rows failed slack and electrical
+signoff_3,rdu_top,eco,,,-57.6,,,,,far clock pins buffered in the ECO; hold repair stopped with RSZ-0060 after 971 buffers; run stopped

@@ -12,15 +12,24 @@ rdu_top). This page gives what the chip needs to place, feed, clock, time and
 test the block.
 
 The block is not signed off. The tile is, and the figures of the top come
-from the first ``make signoff`` run, signoff_1, whose top stopped in its
-timing ECO, so that sign-off was run on the top's routed database before the
-ECO. Figures from earlier runs are named with their run, and all will be
-replaced by those of the release run. Flat figures are from ``make
-flat-timing`` and ``make clock-tree-figures``, which signoff_1 did not reach.
+from the second ``make signoff`` run, signoff_2, on the final databases after
+the timing ECO of both levels. Its sign-off of the top met setup (+6.1 ps at
+SS) and hold (+1.9 ps at FF, at a plane store macro and so an estimate) at
+every corner, but one clock pin is over the clock slew limit (see the open
+items). Figures that signoff_2 did not measure are named with the earlier
+run that made them. Flat figures are from ``make flat-timing`` and ``make
+clock-tree-figures``, which ran in the checks of signoff_2.
 
 The views that this page describes (GDS, LEF, Liberty, netlists, SPEF and
 SDC of both levels) are built by ``make handoff`` into ``build/handoff/``,
-as the README says. They were last built in run handoff_1.
+as the README says. They were last built in signoff_2, from the final
+databases of both levels. ``make handoff-compare`` was then run on those
+views and gave PASS at both levels. The worst slack of each group of ports
+(setup at SS and hold at FF, inputs and outputs) read through the Liberty
+view lies within 5 ps of that of the netlist with SPEF, at most 4.7 ps apart
+(the top's inputs at setup). At a single port the top's view reads up to
+11.1 ps less setup slack (``plane_tdata[37]``, which has about 600 ps) and
+up to 4.9 ps more hold slack than the netlist.
 
 Outline and layers
 ------------------
@@ -52,8 +61,8 @@ Outline and layers
 The block uses every metal layer up to M9, so there is no routing channel
 for the chip over it. The placement, orientation and halos of the tiles and
 macros, the pin sides and the routing layers are held to the top's floorplan
-targets by ``make top-check`` (all pass on the final database of top_route_1;
-not yet run on signoff_1).
+targets by ``make top-check`` (all 68 pass on the final database of
+signoff_2).
 
 Supply and IR drop
 ------------------
@@ -80,9 +89,10 @@ points on the straps under each bump rather than one point a bump. Sign-off's
 static analysis held every strap at the supply over its whole length, so the
 figures below leave out any drop in the chip's grid up to the straps. They
 are static drops at 0.7 V with the power of sign-off's workload run at TT,
-225.7 mW for the block in signoff_1. That run counts each tile at the power
-of its whole workload run, 4.67 mW, where the sustained window draws 14.9 mW,
-so the top's drop at full load is not yet known (see the open items).
+405.1 mW for the block in signoff_2. Each tile counts with the 14.89 mW of
+its sustained window (2,107 to 3,063 ns of the run), so the top's drop is the
+figure at full load. The macros' share of that power comes from their
+typical-only view, so the power and the drops are estimates.
 
 The specification allows 3% per rail for the block, shared as 1% in the tile
 and 2% at the top, because the drops of the two levels add.
@@ -96,18 +106,20 @@ and 2% at the top, because the drops of the two levels add.
      - Run
    * - tile
      - 1%
-     - 0.10% at the whole run's power, 0.29% over the sustained window
-     - tile_eco_2, signoff_1
+     - 0.29% (2.0 mV) at the 14.89 mW of the sustained window
+     - signoff_2
    * - top
      - 2%
-     - 1.12% (7.8 mV); 2.02% in top_route_1 before the M8 and M9 straps
-       every 10 um
-     - signoff_1
+     - 1.57% (11.0 mV) on VDD, 1.52% on VSS, with each tile at 14.89 mW;
+       2.02% in top_route_1 before the M8 and M9 straps every 10 um
+     - signoff_2, top_route_1
 
-In top_route_1 the worst drops were at the row-term macros on the west edge,
-so the straps near x = 5 and x = 15 um matter most. Each macro counts 8.33 mW in this
-analysis, the 4.33 mW of its typical Liberty view and the 4 mW that the
-sign-off configuration adds to each macro.
+In signoff_2 the worst drop lies at x = 12.7 um, beside the row-term macros
+on the west edge (y = 271 um on VDD, 248 um on VSS), so the straps near
+x = 5 and x = 15 um matter most. Each macro counts 8.33 mW in this analysis,
+the 4.33 mW of its typical Liberty view and the 4 mW that the sign-off
+configuration adds to each macro, where the specification counts 4 mW (see
+the open items).
 
 Clocks
 ------
@@ -140,7 +152,7 @@ a 50% duty cycle, and every flop in the block takes the rising edge.
 
 The port budgets below are counted from the block's mean clock arrival at its
 own registers (the register nearest that mean is the reference). These are
-sign-off's figures for signoff_1, after the ``clk`` or ``fab_clk`` pin:
+sign-off's figures for signoff_2, after the ``clk`` or ``fab_clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -150,22 +162,27 @@ sign-off's figures for signoff_1, after the ``clk`` or ``fab_clk`` pin:
      - TT
      - FF
    * - ``clk``, top's registers
-     - 581.6 ps
-     - 439.4 ps
-     - 360.3 ps
+     - 590.8 ps
+     - 446.2 ps
+     - 365.6 ps
    * - ``fab_clk``, top's registers
-     - 569.2 ps
-     - 429.5 ps
-     - 352.5 ps
+     - 570.2 ps
+     - 430.3 ps
+     - 353.2 ps
    * - ``clk`` inside the tile, mean register arrival from the tile's own
-       pin, as written beside the tile's views (tile_eco_2)
+       pin, as written beside the tile's views (signoff_2)
      - 269.5 ps
-     - not written
-     - not written
+     - 194.4 ps
+     - 151.3 ps
 
-Flat timing over the tiles' netlists gives the spread of the trees, as late
-arrivals with the 5% derate (top_route_1 over tile_route_2). It was run at SS
-and FF only.
+Sign-off takes the reference register at each corner. For ``clk`` it lies
+on the mean at every corner. No fabric register is clocked that near the
+mean of ``fab_clk`` at SS and TT, so there its reference is 8.3 ps early at
+SS (561.8 ps) and 1.9 ps early at TT (428.4 ps).
+
+``make clock-tree-figures`` over both levels' netlists and SPEF gives the
+spread of the trees, as late arrivals with the 5% derate (signoff_2, final
+databases of both levels). It runs at SS and FF only.
 
 .. list-table::
    :header-rows: 1
@@ -178,47 +195,45 @@ and FF only.
      - FF skew
    * - ``clk``, top's registers
      - 6,237
-     - 548.7 / 633.1 / 789.8 ps
-     - 241.1 ps
-     - 352.8 / 403.3 / 539.4 ps
-     - 186.6 ps
+     - 585.3 / 634.9 / 687.7 ps
+     - 102.4 ps
+     - 376.8 / 391.1 / 430.3 ps
+     - 53.5 ps
    * - ``clk``, tiles' registers
      - 75,232
-     - 702.3 / 768.1 / 797.5 ps
-     - 95.2 ps
-     - 460.1 / 496.1 / 528.8 ps
-     - 68.7 ps
+     - 602.8 / 633.6 / 659.2 ps
+     - 56.4 ps
+     - 374.8 / 397.0 / 420.4 ps
+     - 45.6 ps
    * - ``clk``, all registers
      - 81,469
-     - 548.7 / 757.7 / 797.5 ps
-     - 248.8 ps
-     - 352.8 / 489.0 / 539.4 ps
-     - 186.6 ps
+     - 585.3 / 633.7 / 687.7 ps
+     - 102.4 ps
+     - 374.8 / 396.5 / 430.3 ps
+     - 55.5 ps
    * - ``clk``, macro read clocks
      - 16
-     - 602.7 / 643.3 / 701.6 ps
-     - 98.9 ps
-     - 393.8 / 409.8 / 442.5 ps
-     - 48.8 ps
+     - 638.9 / 646.5 / 663.1 ps
+     - 24.2 ps
+     - 385.4 / 392.2 / 404.8 ps
+     - 19.4 ps
    * - ``fab_clk``, top's registers
      - 511
-     - 497.5 / 551.4 / 639.7 ps
-     - 142.3 ps
-     - 320.5 / 346.9 / 385.5 ps
-     - 65.0 ps
+     - 595.9 / 611.9 / 638.5 ps
+     - 42.6 ps
+     - 371.6 / 377.3 / 383.1 ps
+     - 11.5 ps
    * - ``fab_clk``, macro write clocks
      - 16
-     - 490.3 / 524.2 / 550.5 ps
-     - 60.2 ps
-     - 326.9 / 346.1 / 373.8 ps
-     - 46.9 ps
+     - 558.6 / 591.4 / 621.8 ps
+     - 63.2 ps
+     - 352.2 / 374.3 / 404.1 ps
+     - 51.9 ps
 
-These flat figures are from top_route_1. On signoff_1's databases the same
-script gives the top's registers 625.2 ps (122.7 ps of skew) and the tiles'
-registers 633.7 ps (56.7 ps) at SS, and 385.4 and 397.1 ps at FF, so the two
-are now clocked together. In signoff_1 sign-off gives a skew
-of 111.5 ps among the top's own registers and 41.2 ps among the registers on
-port paths, against 47.15 ps, at the worst corner.
+The top's registers and the tiles' are clocked together. The top's are
+1.3 ps later at SS and 5.9 ps earlier at FF. In signoff_2 sign-off gives a
+skew of 94.1 ps among the top's own registers and 33.1 ps among the
+registers on port paths, against 47.15 ps, at the worst corner.
 
 The chip's clock tree must give the following at the two pins:
 
@@ -226,8 +241,8 @@ The chip's clock tree must give the following at the two pins:
   the pin, which is what the block's timing assumes;
 * an arrival at the registers of the sequencer, the channel array and the
   fabric that talk to the block of about the block's mean arrival after the
-  pin (``clk`` 582 ps at SS, 439 ps at TT, 360 ps at FF, ``fab_clk`` 569,
-  430 and 353 ps in signoff_1), since any difference is taken from or added
+  pin (``clk`` 591 ps at SS, 446 ps at TT, 366 ps at FF, ``fab_clk`` 570,
+  430 and 353 ps in signoff_2), since any difference is taken from or added
   to the budgets outside the block;
 * jitter within the uncertainty that the block's constraints already carry
   (28 ps setup and 8 ps hold on ``clk``, 60 and 8 ps on ``fab_clk``);
@@ -297,15 +312,17 @@ receiver may need no hold time beyond the clock edge at an output.
 
 Every sequencer and flag port goes straight to or from a register near its
 edge, so the block's own share is a clock-to-output or a setup time plus the
-wire to the pin. At the ports, sign-off of signoff_1 (the routed top before
-its ECO) finds one miss. The ``seq_mask`` and ``seq_slot`` inputs miss hold
-by up to 83.0 ps at SS, 67.0 ps at TT and 59.2 ps at FF, because the flow
-repaired them against another reference register than sign-off's (see the
-open items). Until that is mended they would need that much delay outside in
-place of the 0 in the table. Setup is met at every port, by 19.9 ps at SS at
-the worst (``seq_ref`` and ``seq_valid``). In top_route_1 no output changed
-earlier than 27.0 ps after the reference edge at FF (the earliest is a
-flag).
+wire to the pin. At the ports, sign-off of signoff_2 finds no miss at any
+corner. Setup is met at every port, by 6.1 ps at SS at the worst
+(``seq_mask[24]``, with other ``seq_mask`` and ``seq_ref`` inputs within
+6 ps of it), and the least at an output is 48.3 ps (``seq_error``). With
+the minimum delay of 0 in the table, hold is met by 4.6 ps at FF at the
+worst input (``seq_ref[11]``) and by 42.7 ps at the worst output
+(``flag_adv[962]``).
+Flat timing over both levels' netlists and SPEF agrees (signoff_2). It
+gives setup +7.9 ps at SS at ``seq_mask[24]``, hold +1.9 ps at FF at the
+write enable of the plane store macro ``g_ram[3]`` (an estimate, as below),
+and +264.0 ps and +3.3 ps across the tile edges.
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -387,7 +404,8 @@ the chip can drive them from any clock or none. At power-up each must be held
 low for at least four cycles of its clock while the clocks run. A reset of one
 domain alone is allowed at any time, and the interface specification gives
 its effect on the other domain. Inside the block each reset net is bound to
-943 ps, and recovery at the synchronizers has 195 ps of slack at SS.
+943 ps, and recovery at the synchronizers has 191 ps of slack at SS in
+signoff_2.
 
 Scan
 ----
@@ -409,7 +427,7 @@ so none has a lockup latch. The scan flops have only an inverted output, so
 every flop inverts the data that it passes on. The flow writes each chain's
 order at placement (``scan_chains.txt`` of each level).
 
-.. csv-table:: Chain lengths (top_route_1 over tile_route_2)
+.. csv-table:: Chain lengths (signoff_2)
    :header: "Chains", "Clock", "Flops in tiles", "Flops in the top", "Total"
 
    "0, 2, 4, 6", ``clk``, "4 x 1,175", 389, "5,089"
@@ -421,9 +439,10 @@ order at placement (``scan_chains.txt`` of each level).
    17, ``fab_clk``, 0, 252, 252
 
 A full load of the longest chain takes 5,094 shift cycles, 50.9 us at
-100 MHz. The project's scan shift simulation passed a pattern through all 18
-chains of the routed databases, and the top's floorplan check traces the
-same chains in the layout.
+100 MHz. In signoff_2 the project's scan shift simulation passed a pattern
+through the 4 chains of the tile and all 18 chains of the top on the final
+databases, and the top's floorplan check traced the same chains in the
+layout (6,736 of the 6,748 flops chained).
 
 The constraints have two modes, functional and shift. No capture mode of its
 own is constrained, and the switch of ``scan_en`` before a capture edge is
@@ -436,12 +455,15 @@ The ``fakeregfile_128x64`` macros have one Liberty view, at the typical
 corner, which serves the slow and fast corners with a 10% derate. These
 figures rest on it and are estimates:
 
-* setup and hold on every path through a macro, among them the worst setup
-  in signoff_1's sign-off, +19.9 ps at SS from the read data of ``g_ram[3]``
-  to ``u_plane_read.group_overflow[1]_reg``, and the plan's 218 ps read
+* setup and hold on every path through a macro, among them the worst hold
+  in signoff_2's sign-off, +1.9 ps at FF at the write enable of ``g_ram[3]``
+  (from ``u_plane_store.g_ram[3].u_ram.write_enable_reg``), the worst setup
+  through a macro, +12.5 ps at SS from the read data of ``g_ram[3]`` to
+  ``u_plane_read.group_overflow[1]_reg``, and the plan's 218 ps read
   clock-to-output;
 * the macros' power, 4.33 mW each from the view at TT, and with it the
-  block's 225.7 mW and the IR drops above;
+  block's 405.1 mW in sign-off (signoff_2), the macros' 69.2 mW in the power
+  figures and the IR drops above;
 * the pulse width and period checks on the read clocks.
 
 The kit has no layout for the macro, so the top's GDS holds each macro as a
@@ -451,10 +473,12 @@ source, and DRC and LVS of the block have not seen inside it.
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure. These are the top's
-items after signoff_1, whose sign-off of the routed top before its ECO ran
-every check and was recorded. The tile is signed off (SIGNOFF PASS in
-signoff_1, as in tile_eco_2).
+Every miss stands in ``signoff/pending`` with its figure and cause. These
+are the items after signoff_2, whose sign-off of the top on its final
+database ran every check and was recorded. The tile is signed off (SIGNOFF
+PASS in signoff_2, as in signoff_1 and tile_eco_2). The hold miss at the
+sequencer inputs, the slew on other pins and the drop at the tiles' sustained
+power, open after signoff_1, are met in signoff_2.
 
 .. list-table::
    :header-rows: 1
@@ -463,28 +487,25 @@ signoff_1, as in tile_eco_2).
      - Figure
      - Run
      - Seen at the chip
-   * - top hold at the sequencer inputs
-     - -83.0 ps at SS, -59.2 ps at FF (95 endpoints at FF)
-     - signoff_1
-     - yes, in the sequencer budgets on the west edge
    * - top clock slew
-     - 146.1 ps at TT against 60 ps, 15 of 6,748 clock pins
-     - signoff_1
-     - no
-   * - top slew on other pins
-     - 378.9 ps at SS against 320 ps, 4 pins
-     - signoff_1
-     - no
-   * - top drop at the tiles' sustained power
-     - not yet run (1.12% at the whole run's power)
-     - signoff_1
-     - in the IR share
-   * - flat timing inside the top
-     - hold -52.1 ps at FF at the sequencer inputs; setup +19.9 ps, hold
-       across tile edges +0.7 ps
-     - signoff_1
+     - 106.8 ps at TT against 60 ps on 1 of 6,748 clock pins
+       (``col_en[5]_reg``), which the tree builder hung 85.6 um from the
+       leaf buffer of its gate's tree. Buffering such pins in the ECO upset
+       its hold repair (signoff_3, stopped), so the buffer is to go in at
+       global route, ahead of the repairs.
+     - signoff_2
      - no
    * - ``make signoff`` from a clean checkout
-     - stopped in the top's ECO after 3 h 12 min
-     - signoff_1
+     - SIGNOFF PASS at the tile and SIGNOFF FAIL at the top, where slack
+       and electrical failed only on pending rows left from their old misses
+       and the clock pin above is open. ``make -j signoff`` took 2 h 43 min
+       on a build whose tile flow had run before it (39 min, 3 h 22 min in
+       all), so no single run from a clean checkout has passed yet.
+     - signoff_2
      - no
+   * - macro power in the static drop
+     - 8.33 mW a macro where the specification counts 4 mW, because
+       sign-off adds the locked 4 mW to the 4.33 mW of the macro's Liberty
+       view. The top passes the drop all the same (1.57%).
+     - signoff_2
+     - in the IR share

@@ -90,8 +90,8 @@ loads lie 85 um away (leaf buffer at 36.6, 385.4 um, the register at 35.6,
 300.6 um). The squares of the balance only split registers without a gate.
 Seven more clock pins lie over 60 um from their driver and stay under the
 limit. The pending rows for hold and slew were removed after this run, and
-the top's sign-off was run again on the same databases with only the clock
-row pending (below).
+the top's release run on the same databases (below) had only the clock row
+pending.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +206,25 @@ corner, check and side, within 5 ps:
 Port by port the views differ by more at a few ports away from the worst
 ones, up to -11.1 ps at SS and +4.9 ps at FF on ``plane_tdata[37]`` of the
 top, which the comparison reports but does not judge.
+
+Release
+-------
+
+The two stages of ``make release`` were then run as their commands on these
+databases (``signoff run --release``), the tile's beside the top's flow and
+the top's after this record's sign-off, with the stale rows gone from
+``signoff/pending`` and the clock pin's row in it:
+
+.. code-block:: text
+
+   SIGNOFF PASS rdu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   FAIL  clocks       14 of 16 items passed
+   SIGNOFF FAIL rdu_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+A release allows nothing open, so the clock pin fails it. This is release
+1.0 of the block, not signed off at the top.
 
 Signoff 3: the clock pin in the ECO
 -----------------------------------

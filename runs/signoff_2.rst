@@ -244,6 +244,11 @@ from 22:15 UTC). The hold repair after it did not converge:
 In signoff_2 the same pass found 1,181 endpoints and ended at -4.7 ps with 62
 buffers, so the clock buffers, inserted on the routed and extracted
 database, upset the repair that followed. The cause was not found. The run
-was stopped, the ECO went back to the version of signoff_2, and the buffer
-for far clock pins belongs at global route, after the balance and ahead of
-the repairs, where the tree's other changes are made.
+was stopped, and the ECO went back to the version of signoff_2.
+
+The same buffer now goes in at global route, after the balance and ahead of
+the repairs. Global route ran with it on signoff_2's tree database by hand
+(trial top_grt_4, 2 threads, 43 minutes): it buffered the same 8 pins, and
+the stage ended exactly as signoff_2's global route did (setup -9.2 ps, hold
+-55.5 ps, no pin over a limit) with 632 hold buffers against 630. It has not
+been routed or signed off.

@@ -246,6 +246,25 @@ proc driver_distance {sinks} {
   return [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
 }
 
+# A buffer beside every register or gate clock pin that lies far from its
+# driver. The tree builder hung col_en[5]_reg 85.6 um from the leaf buffer of
+# its gate's tree, and its clock pin came out at 106.8 ps of slew at TT
+# against 60 ps (run signoff_2).
+proc buffer_far_clock_pins {master distance} {
+  set far {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [driver_distance [list $clock_pin]] > $distance} {
+      lappend far $clock_pin
+    }
+  }
+  foreach clock_pin $far {
+    insert_buffer -buffer_cell $master -load_pins [list [db_pin $clock_pin]] \
+      -location [pins_centroid [list $clock_pin]] -buffer_name far_clock_buffer_ -net_name far_clock_net_
+  }
+  puts "clock: [llength $far] clock pins more than $distance um from their driver buffered"
+}
+
 # Move a late group one stage up its tree, off a tree or repair buffer that
 # has other loads, onto the net that feeds it. Band roots, gates and the tile
 # tree stay, and no cell is removed, since the parasitics estimate stopped

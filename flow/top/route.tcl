@@ -43,6 +43,11 @@ foreach clock {clk fab_clk} {
     global_route -start_incremental
   } $reports/5_1_grt_${clock}_groups.txt
 }
+buffer_far_clock_pins $delay_buffer $far_clock_pin_distance
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
 report_clock_skew -setup -scenes slow -digits 1 > $reports/5_1_grt_skew_balanced.txt
 
 # Repair on global-route parasitics

@@ -63,6 +63,8 @@ set fab_chain_step 15.0
 # Registers on one tree net without a gate are balanced by square of this
 # side (um), each square with its own chain.
 set clock_group_square 40.0
+# A clock pin farther than this (um) from its driver gets a buffer beside it.
+set far_clock_pin_distance 60.0
 
 # Electrical repair on global-route parasitics, in percent of each limit
 set slew_margin 20

@@ -72,8 +72,9 @@ Open, with the run that shows each (all listed in `signoff/pending`):
 
 - Top clock slew at TT on one pin. The tree builder hung `col_en[5]_reg`
   85.6 um from the leaf buffer of its gate's tree (signoff_2). Buffering such
-  pins in the ECO upset the ECO's hold repair (signoff_3, stopped), so the
-  buffer is to go in at global route, ahead of the repairs.
+  pins in the ECO upset the ECO's hold repair (signoff_3, stopped). Global
+  route now buffers them ahead of its repairs, which left that stage as it
+  was (trial top_grt_4), but no routed or signed-off run has it yet.
 - No single `make signoff` from a clean checkout has passed, and its wall
   time end to end is therefore the sum of two invocations (3 h 22 min).
 - The plane store macros count at 8.33 mW each in the static drop where the
@@ -92,7 +93,9 @@ commands on those databases: at `rdu_tile`, `signoff run --release` gave
 SIGNOFF PASS with 28 checks; at `rdu_top` it gave SIGNOFF FAIL with 29 checks
 passed and the clock check failed on the one clock pin above, since a release
 allows no open item. **The released block is not signed off.** Its open items
-are the three listed above.
+are the three listed above. After the release, global route buffers every
+clock pin that lies more than 60 um from its driver, for the next `make
+signoff` (trial top_grt_4 in the signoff_2 record; not yet routed).
 
 ## Build and test
 

@@ -87,8 +87,8 @@ Open, with the run that shows each (all listed in `signoff/pending`):
 Release 1.0 is the block as built by commit `4c04d34` in run signoff_2: the
 final databases of both levels (`7_eco`), the hand-off views that its handoff
 stage wrote from them, and the documents and run records that follow it on
-this branch (no flow, constraint or RTL file changed after `4c04d34` except
-trials recorded as such). The two stages of `make release` were run as their
+this branch. Up to the change at global route noted below, no flow,
+constraint or RTL file differs from `4c04d34`. The two stages of `make release` were run as their
 commands on those databases: at `rdu_tile`, `signoff run --release` gave
 SIGNOFF PASS with 28 checks; at `rdu_top` it gave SIGNOFF FAIL with 29 checks
 passed and the clock check failed on the one clock pin above, since a release

@@ -129,7 +129,7 @@ an unconnected supply fail it), synthesizes the top, runs `signoff run
 its floorplan and scan targets (`scripts/check_floorplan.tcl`, also shown to
 fail on a bad table) and checks that the reset synchronizers reach logic only
 through a plain flop (`scripts/check_reset_sync.py`, with its bad case). On a
-clean clone of `26235f8` it passed in 19 minutes at 6 threads, beside a run of
+clean clone of `3f40c73` it passed in 18.5 minutes at 6 threads, beside runs of
 `make signoff`. The top's own floorplan check (`make top-check`, 68 targets)
 needs the routed top, so it runs in `make signoff` and not in CI.
 

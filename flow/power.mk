@@ -18,7 +18,11 @@ POWER_ACTIVITY_INPUTS := $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST) scripts/powe
 POWER_FIGURES = scripts/power_figures.sh $(1) $(POWER_ACTIVITY_DIR) $(POWER_TILE_NETLIST) $(POWER_TILE_SPEF) \
   $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_TILE_LEF) $(POWER_TILE_LIB)
 
-.PHONY: power-activity power-figures power-figures-bad power-figures-bad-idle power-figures-bad-annotation power-dev-inputs
+# Where the top's own standard-cell power goes, by class of cell, in each run
+# (a report, not a check: it has no limit).
+POWER_SCOPE := rdu_power_window/bench/dut
+
+.PHONY: power-breakdown power-activity power-figures power-figures-bad power-figures-bad-idle power-figures-bad-annotation power-dev-inputs
 
 # Gate-level runs of the bench on both netlists
 power-activity: $(POWER_ACTIVITY_DIR)/done
@@ -33,6 +37,20 @@ $(POWER_ACTIVITY_DIR)/done: $(POWER_DIR)/stamps/activity
 
 power-figures: $(POWER_ACTIVITY_DIR)/done
 	$(call POWER_FIGURES,$(POWER_DIR)/figures)
+
+power-breakdown: $(POWER_ACTIVITY_DIR)/done
+	@mkdir -p $(POWER_DIR)/breakdown
+	for run in workload idle partial; do \
+	  POWER_NETLIST=$(POWER_TOP_NETLIST) POWER_SPEF=$(POWER_TOP_SPEF) POWER_TABLE=$(POWER_DIR)/breakdown/$$run.txt \
+	  POWER_TILE_LEF=$(POWER_TILE_LEF) POWER_TILE_LIB=$(POWER_TILE_LIB) \
+	  POWER_ACTIVITY="$$run $(POWER_SCOPE) $(POWER_ACTIVITY_DIR)/$$run.rdu_top.saif" \
+	    $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/power_breakdown.tcl \
+	    > $(POWER_DIR)/breakdown/$$run.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; test $$failed -eq 0
+	cat $(POWER_DIR)/breakdown/workload.txt $(POWER_DIR)/breakdown/idle.txt $(POWER_DIR)/breakdown/partial.txt \
+	  > $(POWER_DIR)/breakdown/rdu_top.txt
+	cat $(POWER_DIR)/breakdown/rdu_top.txt
 
 # Two bad inputs, each of which must fail the figures for its own reason: the
 # idle run given the workload's activity fails the idle ratio and nothing

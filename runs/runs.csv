@@ -55,3 +55,4 @@ signoff_2,rdu_top,final,11.7,0.0,-62.8,0,0,,,hold misses at the sequencer inputs
 signoff_2,rdu_top,eco,6.1,0.0,1.9,0,0,4749,31118,sign-off: setup and hold met; 1 clock pin over 60 ps at TT; stale pending rows failed slack and electrical
 signoff_3,rdu_top,eco,,,-57.6,,,,,far clock pins buffered in the ECO; hold repair stopped with RSZ-0060 after 971 buffers; run stopped
 top_grt_4,rdu_top,global_route,-9.2,-9.2,-55.5,0,,,,trial on signoff_2's tree; 8 clock pins over 60 um from their driver buffered; 632 hold buffers
+views_1,rdu_tile,views,,,,,,,,probe on signoff_2's tile: parasitics read before the SDC make every clock-to-output table 6.3 ps (FF) and 14.4 ps (SS) slower than the netlist's own arrival; committed order agrees within 0.5 ps

@@ -186,9 +186,24 @@ TOP_ECO_INPUTS := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_SDC) $(TI
 $(TOP_STAMPS)/eco: $(TOP_ECO_INPUTS) FORCE
 	$(call stamp,$(TOP_ECO_INPUTS),)
 
-$(TOP_DIR)/7_eco.odb: $(TOP_STAMPS)/eco
+# eco.tcl writes 7_eco.*, which the recipe renames to 7_eco_route.*, the
+# rerouted database; the Vt pass (eco_vt.tcl) then writes the final 7_eco.*.
+$(TOP_DIR)/7_eco_route.odb: $(TOP_STAMPS)/eco
 	TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TILE_VIEW_DIR=$(TOP_VIEWS) \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/7_eco.log flow/top/eco.tcl
+	for ext in spef v def odb; do mv -f $(TOP_DIR)/7_eco.$$ext $(TOP_DIR)/7_eco_route.$$ext; done
+
+$(TOP_DIR)/7_eco_route.v $(TOP_DIR)/7_eco_route.def $(TOP_DIR)/7_eco_route.spef: $(TOP_DIR)/7_eco_route.odb
+
+TOP_ECO_VT_INPUTS := $(TOP_DIR)/7_eco_route.odb $(TOP_DIR)/7_eco_route.spef $(TOP_SDC) $(TILE_LIBERTY) \
+  $(TOP_VIEWS)/rdu_tile_FF.lib $(PLATFORM_TCL) flow/top/settings.tcl flow/top/eco_vt.tcl
+
+$(TOP_STAMPS)/eco_vt: $(TOP_ECO_VT_INPUTS) FORCE
+	$(call stamp,$(TOP_ECO_VT_INPUTS),)
+
+$(TOP_DIR)/7_eco.odb: $(TOP_STAMPS)/eco_vt
+	TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TILE_VIEW_DIR=$(TOP_VIEWS) \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/7_eco_vt.log flow/top/eco_vt.tcl
 
 TOP_ECO_GDS_INPUTS := $(TOP_DIR)/7_eco.odb $(TILE_FINAL).gds $(TILE_LEF) flow/gds.py
 

@@ -473,7 +473,12 @@ source, and DRC and LVS of the block have not seen inside it.
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure and cause. These
+Every miss stands in ``signoff/pending`` with its figure and cause. The
+release's open items are the ones below, after signoff_2. The later run
+signoff_5 (not released) mended the clock pin at global route and ran the
+whole sign-off from a clean checkout in 4 h 4 min, and its top fails only
+hold at FF, by at most 1.05 ps on two scan links and the sequencer input
+``seq_mask[0]``; the README gives its figures. These
 are the items after signoff_2, whose sign-off of the top on its final
 database ran every check and was recorded. The tile is signed off (SIGNOFF
 PASS in signoff_2, as in signoff_1 and tile_eco_2). The hold miss at the

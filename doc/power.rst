@@ -93,11 +93,59 @@ south on every step. On the first routed databases (tile_route_2 and
 top_route_1) the same runs gave 297.3, 9.6 and 93.3 mW, so the signed-off
 tile's clock tree, with no buffers below the element gates and a fifth of the
 hold cells, saved 30 mW at full load and 4 mW at idle. The top's own cells
-draw 8.3 mW more at idle than in top_route_2 (3.8 mW). The cells were not
-broken down, but the likely cause is the balance by register group that came
-after top_route_2: its 1,221 delay buffers (991 in signoff_1) stand ahead of
-the clock gates or on ungated registers, so they toggle on every cycle, idle
-or not.
+draw 8.3 mW more at idle than in top_route_2 (3.8 mW), and the breakdown
+below gives the cause.
+
+Where the top's own power goes
+------------------------------
+
+``make power-breakdown`` divides the top's own standard-cell power among
+classes of cell, with the same views, parasitics and activity as the
+figures above (``scripts/power_breakdown.tcl``; the classes follow the
+cells' names and masters). On signoff_2's final databases (commit
+``886e13a``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rdu_top own cells, mW
+     - cells
+     - Full load
+     - Idle
+   * - clock balance delay chains (``clock_balance_``, ``delaybuf_``)
+     - 1,248
+     - 8.42
+     - 8.42
+   * - clock tree buffers and loads
+     - 1,215
+     - 7.99
+     - 1.15
+   * - registers
+     -
+     - 10.53
+     - 0.61
+   * - logic
+     -
+     - 4.94
+     - 1.58
+   * - hold buffers (``hold*``)
+     - 8,239
+     - 1.35
+     - 0.33
+   * - clock gates
+     - 53
+     - 0.09 (the total less the rest)
+     - 0.02
+   * - total
+     - 31,118
+     - 33.32
+     - 12.12
+
+The balance stage's delay chains draw the same 8.42 mW in every run: they
+stand on the clock ahead of the clock gates or on ungated registers, so they
+toggle on every edge, idle or not. They are 8.4 of the top's 12.1 mW at
+idle and the whole rise from top_route_2. Both ratios stay within their
+limits with them.
 
 Plane store macros
 ------------------

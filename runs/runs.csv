@@ -56,3 +56,10 @@ signoff_2,rdu_top,eco,6.1,0.0,1.9,0,0,4749,31118,sign-off: setup and hold met; 1
 signoff_3,rdu_top,eco,,,-57.6,,,,,far clock pins buffered in the ECO; hold repair stopped with RSZ-0060 after 971 buffers; run stopped
 top_grt_4,rdu_top,global_route,-9.2,-9.2,-55.5,0,,,,trial on signoff_2's tree; 8 clock pins over 60 um from their driver buffered; 632 hold buffers
 views_1,rdu_tile,views,,,,,,,,probe on signoff_2's tile: parasitics read before the SDC make every clock-to-output table 6.3 ps (FF) and 14.4 ps (SS) slower than the netlist's own arrival; committed order agrees within 0.5 ps
+signoff_4,rdu_tile,eco,16.4,0.0,4.9,0,0,7991.8,,make -j signoff at d39e9c5 from a clean checkout: tile SIGNOFF PASS with 27 checks; the run was ended in the top's detailed route by a machine stop
+signoff_4,rdu_top,global_route,,,-7.9,0,,,29646,placement mirrored 6568 cells (6569 in signoff_5 on the same inputs); 2197 hold buffers; 8 far clock pins buffered
+signoff_5,rdu_tile,eco,16.4,0.0,4.9,0,0,7991.8,,first make -j signoff from a clean checkout (3197332): tile SIGNOFF PASS with 27 checks; --release PASS with 28
+signoff_5,rdu_top,global_route,-12.8,-18.0,-14.8,0,,,29658,2180 hold buffers; 8 far clock pins buffered; balance target 679.7 ps at SS
+signoff_5,rdu_top,final,-21.2,-63.3,-20.5,0,0,,,setup and hold misses at the sequencer inputs
+signoff_5,rdu_top,eco,-1.1,-1.1,-8.9,0,0,4742.8,31136,sign-off (first invocation 4:04:07 wall): FAIL on slack alone: setup -1.1 ps at seq_mask[5]; hold -8.9 ps at seq_mask[0] and 3 scan links; clock slew 44.5 ps; port skew 24.4 ps; IR 1.56%
+signoff_5,rdu_top,eco_vt,3.4,0.0,-1.05,0,0,4742.8,31136,second invocation at a242e77 (1:11:03 wall): Vt pass swapped 8 cells; sign-off FAIL on hold alone: 3 endpoints by 1.9 ps in all (2 scan links and seq_mask[0]); setup met; flat timing -4.0 ps SS / -1.1 ps FF

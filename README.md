@@ -8,7 +8,7 @@ channel array. It is hardened on ASAP7 as one top partition (`rdu_top`) over
 sixteen identical tiles (`rdu_tile`) of 8 x 8 elements, with a plane store of
 16 two-clock SRAM macros written over AXI4-Stream and configured over AHB-Lite.
 
-![rdu_top after routing and its ECO, run signoff_2](doc/top_layout_small.png)
+![rdu_top after routing, its ECO and the Vt pass, run signoff_5](doc/top_layout_small.png)
 
 The specification is in `doc/plan.rst` (element, pipeline, clocking,
 floorplan, budgets), `doc/interface.rst` (ports, registers and every rule at
@@ -20,82 +20,100 @@ clocks, budgets, resets and scan, `doc/flag_pins.rst` the flag pin order and
 
 ## Status
 
-The tile is signed off and the top is not. The latest `make signoff` (run
-signoff_2, commit `4c04d34`) gave SIGNOFF PASS at `rdu_tile` and SIGNOFF
-FAIL at `rdu_top`. At the top, setup, hold and every electrical limit were
-met at every corner, and DRC, LVS, IR drop, power, the bench, gate
-simulation, equivalence and mutants passed. Two checks failed only on
-pending rows that named their old misses, and one clock pin is over the
-clock slew limit (106.8 ps at TT against 60 ps). Every project check passed
-on the final databases of both levels. Release 1.0 (below) was made from
-those databases with the clock pin open, so the block as released is **not
-signed off**.
+The tile is signed off and the top is not. Run signoff_5 was the first
+`make -j signoff` from a clean checkout (commit `3197332`): it took 4 h 4 min
+from an empty build folder and gave SIGNOFF PASS at `rdu_tile` and SIGNOFF
+FAIL at `rdu_top`, where every check but the slack check passed (DRC, LVS,
+routing, IR drop, clocks, electrical limits, power, the bench, gate
+simulation, equivalence and mutants among them). The clock pin that failed
+signoff_2 is mended. The slack check failed on the sequencer inputs and
+three scan links, by 1.1 ps of setup at SS and 8.9 ps of hold at FF.
 
-signoff_2 ran on a build whose tile was built just before by `make
-signoff-tile-flow` (no tile input changed between the two commits), so a
-single `make signoff` from a clean checkout has not yet passed. The RTL is the
-one frozen at commit `68e48bd` (see RTL freeze in `doc/plan.rst`).
+A pass of threshold-voltage swaps after the top's ECO (commit `a242e77`)
+then ran in a second `make -j signoff` on the same build, which rebuilt only
+that pass and what follows it. The top's setup is then met at every corner
+and hold misses by at most 1.05 ps at FF on three endpoints: the scan links
+`col_en[3]_reg` to `col_en[5]_reg` and `u_plane_read.access_row_mask[23]_reg`
+to `plane_row_en[15]_reg`, and the sequencer input `seq_mask[0]`. So the
+block is **not signed off**. Release 1.0 (below) stays the release of the
+block. The RTL is the one frozen at commit `68e48bd` (see RTL freeze in
+`doc/plan.rst`).
 
-Figures come from signoff_2 unless the table names another run.
+Figures come from signoff_5 after the Vt pass (commit `a242e77`, run record
+`runs/signoff_5.rst`) unless the table names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | element updates per cycle | at least 1,024 | 1,024 | bench `+test=workload` |
 | command to flags | at most 14 cycles, equal for all elements | 13, equal | bench `+test=workload` |
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, under 5 hours | FAIL at the top (one clock pin); 2 h 43 min for `make -j signoff` after a tile flow of 39 min, 3 h 22 min in all | signoff_2 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; `--release` PASS, 28 checks | signoff_2 |
-| tile setup (SS) and hold, sign-off | 0 | +16.4 ps, +4.9 ps | signoff_2 |
-| tile clock skew, port register skew (SS), clock slew (TT) | port skew 47.15 ps, slew 60 ps | 43.9 ps, 22.4 ps (signoff_2), 48.4 ps (tile_eco_2, the same tile); mean insertion 299.2 ps at SS (`make clock-tree-figures`) | signoff_2 |
-| tile cells, utilization | estimate 26,000; 52% | 22,958 (567 hold cells); 49.9% in the locked outline of 89.2 x 89.6 um | signoff_2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed (DRC in 396 windows, LVS, routing, IR drop, power, levels, goals among them); slack and electrical failed on stale pending rows alone; clock slew open on one pin | signoff_2 |
-| top setup (SS) and hold, sign-off | 0 | +6.1 ps at `seq_mask[24]`; +1.9 ps at FF at the write enable of plane store macro `g_ram[3]` (an estimate on its typical-only view), +4.6 ps at the worst sequencer input | signoff_2 |
-| top port register skew, every corner | 47.15 ps | 33.1 ps | signoff_2 |
-| top clock slew (TT) | 60 ps | 106.8 ps on 1 of 6,748 clock pins (`col_en[5]_reg`); 15 pins in signoff_1 | signoff_2 |
-| top slew on other pins (SS) | 320 ps | met (4 pins at up to 378.9 ps in signoff_1) | signoff_2 |
-| top cells of its own | sign-off's bar 32,000 | 31,118, of them 5,254 hold buffers and 1,679 SLVT | signoff_2 |
-| clock insertion, mean (skew) | reported | late arrivals with the 5% derate, at SS: top's registers 634.9 ps (102.4 ps), tiles' registers 633.6 ps (56.4 ps), tile alone 299.2 ps (43.6 ps); at FF: 391.1 ps (53.5 ps), 397.0 ps (45.6 ps), 161.5 ps (34.0 ps) | signoff_2 |
-| channels between tiles | at most 10 um | 8.05 and 8.09 um | signoff_2 |
-| top outline | at most 195,000 um2 | 426.8 x 453.6 um (193,600 um2) | signoff_2 |
-| static IR drop | tile 1%, top 2% | tile 0.29% and top 1.57%, with each tile at the 14.89 mW of its sustained window and each macro at 8.33 mW | signoff_2 |
-| flat timing, both levels' netlists and SPEF | 0 | setup +7.9 ps at SS, hold +1.9 ps at FF; across tile edges +264.0 ps and +3.3 ps; inside the tiles +20.0 ps and +6.4 ps (`make flat-timing`) | signoff_2 |
-| SLVT share | at most 28% | 2.27% of 398,446 cells (`make check-slvt`) | signoff_2 |
-| clock-gated flops | at least 95% | 99.51% of 81,980 (`make check-gating`) | signoff_2 |
-| standard-cell power at TT, final netlists and SPEF, every pin annotated | | 276.0 mW full load, 13.5 mW idle, 94.1 mW partial load; plane store macros 69.2 mW apart, an estimate on their typical-only view (`doc/power.rst`) | signoff_2 |
-| idle and partial power ratios | at most 15% and 40% | 4.9% and 34.1% (`make power-figures`) | signoff_2 |
-| scan shift through every chain | all chains | tile 4 of 4 and top 18 of 18 on the final databases | signoff_2 |
-| four-state reset simulation | no unknown control output | PASS (`make check-reset-x`) | signoff_2 |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, under 5 hours | 4 h 4 min from an empty build folder in one invocation; SIGNOFF PASS at the tile, FAIL at the top on slack; the second invocation for the Vt pass took 1 h 11 min | signoff_5 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; `--release` PASS, 28 checks | signoff_5 |
+| tile setup (SS) and hold, sign-off | 0 | +16.4 ps, +4.9 ps | signoff_5 |
+| tile clock skew, port register skew (SS), clock slew (TT) | port skew 47.15 ps, slew 60 ps | 43.9 ps, 22.4 ps (signoff_2, the same tile); mean insertion 299.2 ps at SS (`make clock-tree-figures`) | signoff_5 |
+| tile cells, utilization | estimate 26,000; 52% | 22,958 (567 hold cells); 49.9% in the locked outline of 89.2 x 89.6 um | signoff_5 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed (DRC, LVS, routing, IR drop, clocks, electrical, power, levels, goals among them); slack failed on hold alone | signoff_5 |
+| top setup (SS) and hold (FF), sign-off | 0 | setup +3.4 ps at `seq_mask[15]`; hold -1.05 ps on 3 of 21,586 endpoints (-8.9 ps on 4 before the Vt pass) | signoff_5 |
+| top port register skew, every corner | 47.15 ps | 24.4 ps at SS | signoff_5 |
+| top clock slew (TT) | 60 ps | 44.5 ps, 0 of 6,748 clock pins over | signoff_5 |
+| top slew on other pins (SS) | 320 ps | 282.8 ps, 0 pins over | signoff_5 |
+| top cells of its own | sign-off's bar 32,000 | 31,136 placed cells (sign-off's count, 31,118 in signoff_2); hold buffers inserted: 4,520 at the tree, 2,180 at global route, 333 in the ECO | signoff_5 |
+| clock insertion, mean (skew) | reported | late arrivals with the 5% derate, at SS: top's registers 625.7 ps (129.6 ps), tiles' registers 634.0 ps (56.5 ps), tile alone 299.2 ps (43.6 ps); at FF: 385.5 ps (72.7 ps), 397.2 ps (45.6 ps), 161.5 ps (34.0 ps) | signoff_5 |
+| channels between tiles | at most 10 um | 8.05 and 8.09 um | signoff_5 |
+| top outline | at most 195,000 um2 | 426.8 x 453.6 um (193,600 um2) | signoff_5 |
+| static IR drop | tile 1%, top 2% | tile 0.29% (signoff_2, the same tile) and top 1.56%, with each tile at the 14.89 mW of its sustained window and each macro at 8.33 mW | signoff_5 |
+| flat timing, both levels' netlists and SPEF | 0 | setup -4.0 ps at SS (6 sequencer inputs inside the top), hold -1.1 ps at FF (the two scan links); across tile edges +260.7 ps and +4.8 ps; inside the tiles +20.0 ps and +6.4 ps (`make flat-timing`) | signoff_5 |
+| SLVT share | at most 28% | 2.29% of 398,464 cells (`make check-slvt`) | signoff_5 |
+| clock-gated flops | at least 95% | 99.51% of 81,980 (`make check-gating`) | signoff_5 |
+| standard-cell power at TT, final netlists and SPEF, every pin annotated | | 275.8 mW full load, 13.2 mW idle, 93.8 mW partial load; plane store macros 69.2 mW apart, an estimate on their typical-only view (`doc/power.rst` gives release 1.0's figures) | signoff_5 |
+| idle and partial power ratios | at most 15% and 40% | 4.8% and 34.0% (`make power-figures`) | signoff_5 |
+| scan shift through every chain | all chains | tile 4 of 4 and top 18 of 18 on the final databases | signoff_5 |
+| four-state reset simulation | no unknown control output | PASS (`make check-reset-x`) | signoff_5 |
 
 The bench covers 100% of the tile's lines and branches and 99.5% of the
 top's lines and 99.3% of its branches (sign-off's coverage check, in CI).
 
 Open, with the run that shows each (all listed in `signoff/pending`):
 
-- Top clock slew at TT on one pin. The tree builder hung `col_en[5]_reg`
-  85.6 um from the leaf buffer of its gate's tree (signoff_2). Buffering such
-  pins in the ECO upset the ECO's hold repair (signoff_3, stopped). Global
-  route now buffers them ahead of its repairs, which left that stage as it
-  was (trial top_grt_4), but no routed or signed-off run has it yet.
-- No single `make signoff` from a clean checkout has passed, and its wall
-  time end to end is therefore the sum of two invocations (3 h 22 min).
+- Top hold at FF: -1.05 ps on the scan link `col_en[3]_reg` to
+  `col_en[5]_reg/SI`, -0.53 ps on `u_plane_read.access_row_mask[23]_reg` to
+  `plane_row_en[15]_reg/SI` and -0.34 ps at `seq_mask[0]` (signoff_5). The
+  ECO repairs hold with 10 ps of margin, and its reroute of every signal net
+  then moves these paths by up to 15 ps; the Vt pass after it mended the
+  setup miss and two hold misses, kept no swap on the two scan links (why
+  was not found) and left `seq_mask[0]` with every cell of its path at RVT.
+- Flat timing: setup -4.0 ps at SS on six sequencer inputs and hold -1.1 ps at FF on
+  the same two scan links (signoff_5). Flat timing picks its own reference
+  register for the port budgets, so it reads the sequencer inputs up to
+  7 ps apart from sign-off (before the Vt pass: -8.6 ps at `seq_mask[5]`
+  against sign-off's -1.1 ps). Inside the tiles and across tile edges it is
+  met.
+- The single `make signoff` from a clean checkout gave SIGNOFF FAIL at the
+  top, so the block is not signed off, and its Vt pass ran in a second
+  invocation on the same build.
 - The plane store macros count at 8.33 mW each in the static drop where the
   specification states 4 mW (the locked `macro_mw` is added to the power
   that the macro's Liberty view already gives). The top passes the drop all
   the same.
+- Placement at 10 threads is not repeatable between runs on the same inputs
+  (signoff_4 and signoff_5 differ by one mirrored cell and, after global
+  route, by 17 hold buffers), so a rerun of the top's flow does not give the
+  same database.
 
 ### Release 1.0
 
 Release 1.0 is the block as built by commit `4c04d34` in run signoff_2: the
 final databases of both levels (`7_eco`), the hand-off views that its handoff
 stage wrote from them, and the documents and run records that follow it on
-this branch. Up to the change at global route noted below, no flow,
-constraint or RTL file differs from `4c04d34`. The two stages of `make release` were run as their
-commands on those databases: at `rdu_tile`, `signoff run --release` gave
-SIGNOFF PASS with 28 checks; at `rdu_top` it gave SIGNOFF FAIL with 29 checks
-passed and the clock check failed on the one clock pin above, since a release
-allows no open item. **The released block is not signed off.** Its open items
-are the three listed above. After the release, global route buffers every
-clock pin that lies more than 60 um from its driver, for the next `make
-signoff` (trial top_grt_4 in the signoff_2 record; not yet routed).
+this branch; `doc/power.rst` and `doc/integration.rst` give its figures. The
+two stages of `make release` were run as their commands on those databases:
+at `rdu_tile`, `signoff run --release` gave SIGNOFF PASS with 28 checks; at
+`rdu_top` it gave SIGNOFF FAIL with 29 checks passed and the clock check
+failed on one clock pin (`col_en[5]_reg`, 106.8 ps at TT), since a release
+allows no open item. **The released block is not signed off.** Since the
+release, global route buffers every clock pin more than 60 um from its
+driver (commit `aafbfec`), which mended that pin in signoff_5, and a Vt pass
+follows the top's ECO (commit `a242e77`). signoff_5's databases were not
+released, since its top fails sign-off.
 
 ## Build and test
 
@@ -129,15 +147,16 @@ an unconnected supply fail it), synthesizes the top, runs `signoff run
 its floorplan and scan targets (`scripts/check_floorplan.tcl`, also shown to
 fail on a bad table) and checks that the reset synchronizers reach logic only
 through a plain flop (`scripts/check_reset_sync.py`, with its bad case). On a
-clean clone of `3f40c73` it passed in 18.5 minutes at 6 threads, beside runs of
-`make signoff`. The top's own floorplan check (`make top-check`, 68 targets)
+clean clone of `3197332` on a newly laid machine it passed in 18 minutes at
+6 threads, beside the tile's flow of `make signoff` (8 threads). The top's own floorplan check (`make top-check`, 68 targets)
 needs the routed top, so it runs in `make signoff` and not in CI.
 
 ### Both levels and sign-off
 
 `make -j signoff` builds both levels from a clean checkout to GDS, each with
 its timing ECO on the routed database (`make tile-eco-gds`, `make
-top-eco-gds`), signs off each level with `signoff run --record`, writes the
+top-eco-gds`; at the top the ECO's reroute is followed by a pass of
+threshold-voltage swaps, `flow/top/eco_vt.tcl`, that moves no wire), signs off each level with `signoff run --record`, writes the
 hand-off views and runs the project's checks on the final databases:
 clock-gated and SLVT shares, utilization and channels, the top's floorplan
 targets, the four-state reset simulation, the reset synchronizer check, flat

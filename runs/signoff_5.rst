@@ -276,6 +276,30 @@ and the power figures all passed; flat timing failed:
 Clock tree figures are the first invocation's, as the pass moves no clock
 cell.
 
+``make handoff-compare`` on the views of the second invocation's handoff
+stage, after the run, passed at both levels within 5 ps:
+
+.. code-block:: text
+
+   level     corner check  paths    netlist    view  view-netlist
+   rdu_tile  SS     setup  inputs      35.6    33.1   -2.5
+   rdu_tile  SS     setup  outputs     75.3    75.5   +0.2
+   rdu_tile  FF     hold   inputs       5.0     6.0   +1.0
+   rdu_tile  FF     hold   outputs     20.1    19.9   -0.2
+   rdu_top   SS     setup  inputs      11.3     7.7   -3.5
+   rdu_top   SS     setup  outputs     40.4    40.7   +0.3
+   rdu_top   FF     hold   inputs       2.2     3.2   +1.0
+   rdu_top   FF     hold   outputs     47.1    46.7   -0.4
+
+Port by port the top's view differs by up to -12.6 ps at SS and +5.5 ps at
+FF on plane stream inputs, which the comparison reports but does not judge.
+
+``make power-breakdown`` on the final databases, after the run (1 thread a
+run): the balance stage's 1,209 delay-chain cells draw 8.14 mW in every run,
+69% of the top's own 11.80 mW at idle; at full load the registers draw
+10.53 mW, the tree's buffers 8.00, the balance chains 8.14, logic 5.01 and
+the 8,270 hold buffers 1.34 mW (top's own cells 33.10 mW).
+
 Next
 ----
 

@@ -147,8 +147,9 @@ an unconnected supply fail it), synthesizes the top, runs `signoff run
 its floorplan and scan targets (`scripts/check_floorplan.tcl`, also shown to
 fail on a bad table) and checks that the reset synchronizers reach logic only
 through a plain flop (`scripts/check_reset_sync.py`, with its bad case). On a
-clean clone of `3197332` on a newly laid machine it passed in 18 minutes at
-6 threads, beside the tile's flow of `make signoff` (8 threads). The top's own floorplan check (`make top-check`, 68 targets)
+clean clone of `a242e77` it passed in 19.3 minutes at 6 threads, beside the
+top's sign-off (9 threads), and on a newly laid machine (commit `3197332`) in
+18 minutes. The top's own floorplan check (`make top-check`, 68 targets)
 needs the routed top, so it runs in `make signoff` and not in CI.
 
 ### Both levels and sign-off
@@ -191,8 +192,11 @@ boxes), LEF abstracts with supply pins on M6 (tile) and M9 (top), Liberty
 views at SS, TT and FF, netlists with and without supply pins, the SPEF of
 the final extraction, and the SDC by level and mode. `make handoff-compare`
 holds each Liberty view against its netlist and SPEF at the ports, within 5
-ps. Every view was last built by the handoff stage of signoff_2, and `make
-handoff-compare` passed on them at both levels (at most 4.7 ps apart). The views are written by `write_timing_model` and then corrected in the
+ps. Release 1.0's views were built by the handoff stage of signoff_2, and
+`make handoff-compare` passed on them at both levels (at most 4.7 ps
+apart). The views were last built by the handoff stage of signoff_5's second
+invocation, where `make handoff-compare` passed at both levels (at most 3.5
+ps apart). The views are written by `write_timing_model` and then corrected in the
 same session, since the model leaves the derates out of the input checks and
 writes only the late clock-to-output arc.
 

@@ -17,6 +17,7 @@ FLAT_INPUTS = FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF)
 
 .PHONY: flat-timing flat-timing-SS flat-timing-FF flat-timing-bad flat-timing-bad-period flat-timing-bad-spef \
+  flat-timing-bad-reference \
   clock-tree-figures clock-tree-figures-bad
 
 # Setup at SS, hold at FF
@@ -29,8 +30,9 @@ flat-timing-SS flat-timing-FF: flat-timing-%:
 	  status=$$?; grep -v '^Warning' $(FLAT_DIR)/$*/flat_timing.log; exit $$status
 
 # A compute clock of 643 ps must fail setup, with every net annotated. A tile
-# left out of the parasitics must fail annotation, with every name found.
-flat-timing-bad: flat-timing-bad-period flat-timing-bad-spef
+# left out of the parasitics must fail annotation, with every name found. An
+# SDC whose port budgets name no reference register must stop the check.
+flat-timing-bad: flat-timing-bad-period flat-timing-bad-spef flat-timing-bad-reference
 
 flat-timing-bad-period:
 	@mkdir -p $(FLAT_DIR)/bad_period
@@ -56,6 +58,17 @@ flat-timing-bad-spef:
 	grep -Eq '^failed: 1 tiles without parasitics, [0-9]+ nets not annotated' $(FLAT_DIR)/bad_spef/flat_timing.log
 	grep -q '^flat timing: FAIL$$' $(FLAT_DIR)/bad_spef/flat_timing.log
 	@echo "flat timing fails with one tile left out of the parasitics, as it must"
+
+flat-timing-bad-reference:
+	@mkdir -p $(FLAT_DIR)/bad_reference
+	sed -f tests/cases/flat_timing/no_mean_arrival.sed $(FLAT_SDC) > $(FLAT_DIR)/bad_reference/rdu_top.func.sdc
+	! grep -q at_mean_arrival $(FLAT_DIR)/bad_reference/rdu_top.func.sdc
+	$(FLAT_INPUTS) FLAT_CORNER=SS FLAT_SDC=$(FLAT_DIR)/bad_reference/rdu_top.func.sdc FLAT_REPORTS=$(FLAT_DIR)/bad_reference \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/bad_reference/flat_timing.log 2>&1; test $$? -eq 1
+	grep -v '^Warning' $(FLAT_DIR)/bad_reference/flat_timing.log
+	grep -q 'calls no at_mean_arrival' $(FLAT_DIR)/bad_reference/flat_timing.log
+	grep -q '^flat timing: FAIL$$' $(FLAT_DIR)/bad_reference/flat_timing.log
+	@echo "flat timing stops on port budgets without a reference register, as it must"
 
 # Insertion delay and skew, tile alone and top flat, at SS and FF
 CLOCK_TREE_DIR := $(FLAT_DIR)/clock_tree

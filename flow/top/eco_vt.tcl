@@ -16,7 +16,8 @@
 # its endpoint and the other check, over every path through the cell, stays
 # at or above its target (or where it was, if it was already below).
 #
-# Registers, clock gates and the clock network are left alone. Hold is judged
+# Clock gates and the clock network are left alone; a register swaps only as
+# a failing path's launch or capture register. Hold is judged
 # with scan_en free, so that the scan links of the shift mode are seen too;
 # setup with scan_en at 0, as the functional mode has it.
 
@@ -90,13 +91,28 @@ proc vt_next {master direction} {
 proc path_cells {path_end} {
   set cells {}
   set seen [dict create]
+  # The launch register: a slower one delays the path for hold, a faster one
+  # speeds it for setup. A scan link from QN straight to SI has no other
+  # cell (signoff_5: col_en[3]_reg to col_en[5]_reg/SI, and
+  # access_row_mask[23]_reg to plane_row_en[15]_reg/SI, which an RVT launch
+  # register takes from -1.1 and -0.5 ps to +7.1 and +10.5 ps at FF).
+  set startpoint [get_property $path_end startpoint]
+  if {![catch {get_cells -of_objects $startpoint} inst] && $inst ne {}} {
+    set name [get_full_name $inst]
+    dict set seen $name 1
+    if {[vt_swappable $inst 1]} { lappend cells $name }
+  }
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     if {[catch {set inst [get_cells -of_objects $pin]}] || $inst eq {}} { continue }
     set name [get_full_name $inst]
     if {[dict exists $seen $name]} { continue }
-    dict set seen $name 1
-    if {[vt_swappable $inst]} { lappend cells $name }
+    # The capture register is not marked here, so that it is offered below
+    # as a register (signoff_5's pass marked it and never offered it).
+    if {[vt_swappable $inst]} {
+      dict set seen $name 1
+      lappend cells $name
+    }
   }
   set endpoint [get_property $path_end endpoint]
   if {![catch {get_cells -of_objects $endpoint} inst] && $inst ne {}} {
@@ -165,7 +181,8 @@ proc vt_pass {check} {
       set slack_before $end_slack
       set new [vt_next $old $direction]
       # A capture register's own check time may fall either way with its Vt,
-      # so the other way is tried where this one is barred.
+      # so the other way is tried where this one is barred; for a launch
+      # register the other way is tried too, and kept only if it helps.
       if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $old]} {
         set tries [list $new [vt_next $old [expr {$direction eq "slower" ? "faster" : "slower"}]]]
       } else {

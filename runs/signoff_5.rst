@@ -208,7 +208,10 @@ corners:
 sign-off's, which reads it 1.4 ps better): every cell of its data path is
 then RVT, so a Vt swap can slow it no further. Its capture register was
 tried at both neighbouring Vts and neither helped. A further mend needs a
-cell of another footprint, and with it a reroute.
+cell of another footprint, and with it a reroute. (Correction, from run
+record eco_vt_1: the pass never offered the capture register, through a
+fault in its loop, and an RVT capture register mends this endpoint; the
+two sentences before this one are wrong.)
 
 Second invocation
 -----------------
@@ -252,7 +255,9 @@ top then met setup at every corner and failed hold at FF by 1.9 ps in all:
 The pass kept no swap on the two scan links, which stand exactly where they
 stood before it (-1.05 and -0.53 ps). The cause was not found in this run: a
 trial of the pass that also offered each failing path's launch register
-(on the same database, not committed) kept the same 8 swaps.
+(on the same database, not committed) kept the same 8 swaps. (The causes
+are in run record eco_vt_1: launch registers were barred and capture
+registers never offered.)
 
 Project checks on the final databases (second invocation): the gating
 share 99.51% of 81,980 flops, the SLVT share 2.29% of 398,464 cells,

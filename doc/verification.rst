@@ -132,9 +132,14 @@ after sign-off:
        its own SPEF (``read_spef -path``), timed in ``sta`` at SS (setup) and
        FF (hold) in the functional mode. Fails on negative slack or any net
        that is not fully annotated. Paths are split into those inside a tile,
-       inside the top and across a tile edge.
-     - A 643 ps clock (setup alone fails), and one tile left out of the
-       parasitics (annotation fails).
+       inside the top and across a tile edge. The port budgets count from the
+       top's own register nearest its registers' mean clock arrival, the rule
+       of signoff's ``at_mean_arrival`` applied to the top's registers alone,
+       since at the top's sign-off the tiles are blocks and their registers
+       are no sinks (run record eco_vt_1).
+     - A 643 ps clock (setup alone fails), one tile left out of the
+       parasitics (annotation fails), and an SDC whose budgets name no
+       reference register (the check stops).
    * - ``clock-tree-figures``
      - Minimum, mean and maximum clock arrival and skew at the registers of
        each level and corner, the top's counted with and without the tiles'

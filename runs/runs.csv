@@ -64,3 +64,4 @@ signoff_5,rdu_top,final,-21.2,-63.3,-20.5,0,0,,,setup and hold misses at the seq
 signoff_5,rdu_top,eco,-1.1,-1.1,-8.9,0,0,4742.8,31136,sign-off (first invocation 4:04:07 wall): FAIL on slack alone: setup -1.1 ps at seq_mask[5]; hold -8.9 ps at seq_mask[0] and 3 scan links; clock slew 44.5 ps; port skew 24.4 ps; IR 1.56%
 signoff_5,rdu_top,eco_vt,3.4,0.0,-1.05,0,0,4742.8,31136,second invocation at a242e77 (1:11:03 wall): Vt pass swapped 8 cells; sign-off FAIL on hold alone: 3 endpoints by 1.9 ps in all (2 scan links and seq_mask[0]); setup met; flat timing -4.0 ps SS / -1.1 ps FF
 eco_vt_1,rdu_top,eco_vt,3.4,0.0,3.8,,,,,9cc4b31 on signoff_5's rerouted top: Vt pass with launch and capture registers offered swapped 11 cells (4 registers to RVT); figures from own one-corner sessions not sign-off; a buffer stage stopped on DRT-1231 and was dropped
+signoff_6,rdu_top,eco_vt,6.4,0.0,4.3,0,0,4751.1,,9cc4b31 make signoff from a clean checkout (2:54:40 wall): SIGNOFF PASS at both levels; every project check passed; flat timing +6.8 ps SS / +3.3 ps FF; clock slew 45.0 ps; port skew 33.2 ps; IR 1.59%

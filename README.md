@@ -8,7 +8,7 @@ channel array. It is hardened on ASAP7 as one top partition (`rdu_top`) over
 sixteen identical tiles (`rdu_tile`) of 8 x 8 elements, with a plane store of
 16 two-clock SRAM macros written over AXI4-Stream and configured over AHB-Lite.
 
-![rdu_top after routing, its ECO and the Vt pass, run signoff_5](doc/top_layout_small.png)
+![rdu_top after routing, its ECO and the Vt pass, run signoff_6](doc/top_layout_small.png)
 
 The specification is in `doc/plan.rst` (element, pipeline, clocking,
 floorplan, budgets), `doc/interface.rst` (ports, registers and every rule at
@@ -20,84 +20,66 @@ clocks, budgets, resets and scan, `doc/flag_pins.rst` the flag pin order and
 
 ## Status
 
-The tile is signed off and the top is not. Run signoff_5 was the first
-`make -j signoff` from a clean checkout (commit `3197332`): it took 4 h 4 min
-from an empty build folder and gave SIGNOFF PASS at `rdu_tile` and SIGNOFF
-FAIL at `rdu_top`, where every check but the slack check passed (DRC, LVS,
-routing, IR drop, clocks, electrical limits, power, the bench, gate
-simulation, equivalence and mutants among them). The clock pin that failed
-signoff_2 is mended. The slack check failed on the sequencer inputs and
-three scan links, by 1.1 ps of setup at SS and 8.9 ps of hold at FF.
+**Both levels are signed off.** Run signoff_6, one `make -j signoff` from a
+clean checkout of commit `9cc4b31` with an empty build folder, took 2 h 55 min
+and gave SIGNOFF PASS at `rdu_tile` (27 checks) and at `rdu_top` (29 checks),
+and every project check passed (flat timing, scan shift, four-state reset,
+gating and SLVT shares, utilization and channels, clock tree figures, power
+ratios with every pin annotated). The RTL is the one frozen at commit
+`68e48bd` (see RTL freeze in `doc/plan.rst`). Release 1.0 (below) is still
+the last release; no release has been cut from signoff_6.
 
-A pass of threshold-voltage swaps after the top's ECO (commit `a242e77`)
-then ran in a second `make -j signoff` on the same build, which rebuilt only
-that pass and what follows it. The top's setup is then met at every corner
-and hold misses by at most 1.05 ps at FF on three endpoints: the scan links
-`col_en[3]_reg` to `col_en[5]_reg` and `u_plane_read.access_row_mask[23]_reg`
-to `plane_row_en[15]_reg`, and the sequencer input `seq_mask[0]`. So the
-block is **not signed off**. Release 1.0 (below) stays the release of the
-block. The RTL is the one frozen at commit `68e48bd` (see RTL freeze in
-`doc/plan.rst`).
-
-Figures come from signoff_5 after the Vt pass (commit `a242e77`, run record
-`runs/signoff_5.rst`) unless the table names another run.
+Figures come from signoff_6 (commit `9cc4b31`, run record
+`runs/signoff_6.rst`) unless the table names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | element updates per cycle | at least 1,024 | 1,024 | bench `+test=workload` |
 | command to flags | at most 14 cycles, equal for all elements | 13, equal | bench `+test=workload` |
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, under 5 hours | 4 h 4 min from an empty build folder in one invocation; SIGNOFF PASS at the tile, FAIL at the top on slack; the second invocation for the Vt pass took 1 h 11 min | signoff_5 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; `--release` PASS, 28 checks | signoff_5 |
-| tile setup (SS) and hold, sign-off | 0 | +16.4 ps, +4.9 ps | signoff_5 |
-| tile clock skew, port register skew (SS), clock slew (TT) | port skew 47.15 ps, slew 60 ps | 43.9 ps, 22.4 ps (signoff_2, the same tile); mean insertion 299.2 ps at SS (`make clock-tree-figures`) | signoff_5 |
-| tile cells, utilization | estimate 26,000; 52% | 22,958 (567 hold cells); 49.9% in the locked outline of 89.2 x 89.6 um | signoff_5 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed (DRC, LVS, routing, IR drop, clocks, electrical, power, levels, goals among them); slack failed on hold alone | signoff_5 |
-| top setup (SS) and hold (FF), sign-off | 0 | setup +3.4 ps at `seq_mask[15]`; hold -1.05 ps on 3 of 21,586 endpoints (-8.9 ps on 4 before the Vt pass) | signoff_5 |
-| top port register skew, every corner | 47.15 ps | 24.4 ps at SS | signoff_5 |
-| top clock slew (TT) | 60 ps | 44.5 ps, 0 of 6,748 clock pins over | signoff_5 |
-| top slew on other pins (SS) | 320 ps | 282.8 ps, 0 pins over | signoff_5 |
-| top cells of its own | sign-off's bar 32,000 | 31,136 placed cells (sign-off's count, 31,118 in signoff_2); hold buffers inserted: 4,520 at the tree, 2,180 at global route, 333 in the ECO | signoff_5 |
-| clock insertion, mean (skew) | reported | late arrivals with the 5% derate, at SS: top's registers 625.7 ps (129.6 ps), tiles' registers 634.0 ps (56.5 ps), tile alone 299.2 ps (43.6 ps); at FF: 385.5 ps (72.7 ps), 397.2 ps (45.6 ps), 161.5 ps (34.0 ps) | signoff_5 |
-| channels between tiles | at most 10 um | 8.05 and 8.09 um | signoff_5 |
-| top outline | at most 195,000 um2 | 426.8 x 453.6 um (193,600 um2) | signoff_5 |
-| static IR drop | tile 1%, top 2% | tile 0.29% (signoff_2, the same tile) and top 1.56%, with each tile at the 14.89 mW of its sustained window and each macro at 8.33 mW | signoff_5 |
-| flat timing, both levels' netlists and SPEF | 0 | setup -4.0 ps at SS (6 sequencer inputs inside the top), hold -1.1 ps at FF (the two scan links); across tile edges +260.7 ps and +4.8 ps; inside the tiles +20.0 ps and +6.4 ps (`make flat-timing`) | signoff_5 |
-| SLVT share | at most 28% | 2.29% of 398,464 cells (`make check-slvt`) | signoff_5 |
-| clock-gated flops | at least 95% | 99.51% of 81,980 (`make check-gating`) | signoff_5 |
-| standard-cell power at TT, final netlists and SPEF, every pin annotated | | 275.8 mW full load, 13.2 mW idle, 93.8 mW partial load; plane store macros 69.2 mW apart, an estimate on their typical-only view (`doc/power.rst` gives release 1.0's figures) | signoff_5 |
-| idle and partial power ratios | at most 15% and 40% | 4.8% and 34.0% (`make power-figures`) | signoff_5 |
-| scan shift through every chain | all chains | tile 4 of 4 and top 18 of 18 on the final databases | signoff_5 |
-| four-state reset simulation | no unknown control output | PASS (`make check-reset-x`) | signoff_5 |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, under 5 hours | PASS at both levels, 2 h 55 min from an empty build folder | signoff_6 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; `--release` PASS, 28 checks | signoff_6 |
+| tile setup (SS) and hold, sign-off | 0 | +16.4 ps, +4.9 ps | signoff_6 |
+| tile cells, utilization | estimate 26,000; 52% | 22,958 (signoff_5, the same tile); 49.9% in the locked outline of 89.2 x 89.6 um | signoff_6 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | signoff_6 |
+| top setup (SS) and hold (FF), sign-off | 0 | setup +6.4 ps at `seq_mask[23]`; hold +4.3 ps at `seq_mask[12]` (45,422 endpoints) | signoff_6 |
+| top port register skew | 47.15 ps | 33.2 ps at SS | signoff_6 |
+| top clock slew (TT) | 60 ps | 44.98 ps, 0 of 6,748 clock pins over | signoff_6 |
+| top cells | sign-off's bar 48,000 (32,000 planned) | 17,148, buffers and ties aside; hold buffers: 4,520 at the tree, 632 at global route, 166 in the ECO | signoff_6 |
+| channels between tiles | at most 10 um | 8.05 and 8.09 um | signoff_6 |
+| top outline | at most 195,000 um2 | 426.8 x 453.6 um (193,600 um2) | signoff_6 |
+| static IR drop | tile 1%, top 2% | top 1.59% (VDD), 1.52% (VSS), each macro at 8.33 mW; tile 0.29% (signoff_2, the same tile) | signoff_6 |
+| flat timing, both levels' netlists and SPEF | 0 | setup +6.8 ps at SS, hold +3.3 ps at FF; across tile edges +250.6 and +3.3 ps; inside the tiles +20.0 and +6.4 ps (`make flat-timing`) | signoff_6 |
+| SLVT share | at most 28% | 2.27% of 398,457 cells (`make check-slvt`) | signoff_6 |
+| clock-gated flops | at least 95% | 99.51% of 81,980 (`make check-gating`) | signoff_6 |
+| standard-cell power at TT, final netlists and SPEF, every pin annotated | | 276.0 mW full load, 13.5 mW idle, 94.1 mW partial load; plane store macros 69.2 mW apart, an estimate on their typical-only view; sign-off's total 405.2 mW (`doc/power.rst` gives release 1.0's figures) | signoff_6 |
+| idle and partial power ratios | at most 15% and 40% | 4.9% and 34.1% (`make power-figures`) | signoff_6 |
+| scan shift through every chain | all chains | tile 4 of 4 and top 18 of 18 on the final databases | signoff_6 |
+| four-state reset simulation | no unknown control output | PASS (`make check-reset-x`) | signoff_6 |
 
 The bench covers 100% of the tile's lines and branches and 99.5% of the
 top's lines and 99.3% of its branches (sign-off's coverage check, in CI).
 
-Open, with the run that shows each (all listed in `signoff/pending`):
+Open:
 
-- Top hold at FF: -1.05 ps on the scan link `col_en[3]_reg` to
-  `col_en[5]_reg/SI`, -0.53 ps on `u_plane_read.access_row_mask[23]_reg` to
-  `plane_row_en[15]_reg/SI` and -0.34 ps at `seq_mask[0]` (signoff_5). The
-  ECO repairs hold with 10 ps of margin, and its reroute of every signal net
-  then moves these paths by up to 15 ps; the Vt pass after it mended the
-  setup miss and two hold misses, kept no swap on the two scan links (why
-  was not found) and left `seq_mask[0]` with every cell of its path at RVT.
-- Flat timing: setup -4.0 ps at SS on six sequencer inputs and hold -1.1 ps at FF on
-  the same two scan links (signoff_5). Flat timing picks its own reference
-  register for the port budgets, so it reads the sequencer inputs up to
-  7 ps apart from sign-off (before the Vt pass: -8.6 ps at `seq_mask[5]`
-  against sign-off's -1.1 ps). Inside the tiles and across tile edges it is
-  met.
-- The single `make signoff` from a clean checkout gave SIGNOFF FAIL at the
-  top, so the block is not signed off, and its Vt pass ran in a second
-  invocation on the same build.
+- No release has been cut from signoff_6: the top's `signoff run --release`,
+  `make handoff-compare` and `make power-breakdown` were not run on its
+  databases, and `doc/power.rst` and `doc/integration.rst` still give
+  release 1.0's (signoff_2's) figures.
 - The plane store macros count at 8.33 mW each in the static drop where the
   specification states 4 mW (the locked `macro_mw` is added to the power
-  that the macro's Liberty view already gives). The top passes the drop all
-  the same.
-- Placement at 10 threads is not repeatable between runs on the same inputs
-  (signoff_4 and signoff_5 differ by one mirrored cell and, after global
-  route, by 17 hold buffers), so a rerun of the top's flow does not give the
-  same database.
+  that the macro's Liberty view already gives); listed in `signoff/pending`.
+  The top passes the drop all the same.
+- Placement at 10 threads is not repeatable between runs on the same
+  inputs: two outcomes have been seen (signoff_2 and signoff_6 with about
+  630 hold buffers at global route, signoff_4 and signoff_5 with about
+  2,190), so a rerun of the top's flow need not give the same database. The
+  ECO and the Vt pass closed both kinds (signoff_2 with the ECO alone,
+  signoff_6 with 2 Vt swaps after it); signoff_5's kind was closed only in
+  own sessions of the pass on its database (run record eco_vt_1), not by
+  sign-off.
+- The Vt pass can only swap cells; where no swap mends a miss it leaves it
+  to sign-off. A buffer stage for such misses stopped on DRT-1231 in the
+  detailed router and was dropped (eco_vt_1).
 
 ### Release 1.0
 
@@ -194,9 +176,9 @@ the final extraction, and the SDC by level and mode. `make handoff-compare`
 holds each Liberty view against its netlist and SPEF at the ports, within 5
 ps. Release 1.0's views were built by the handoff stage of signoff_2, and
 `make handoff-compare` passed on them at both levels (at most 4.7 ps
-apart). The views were last built by the handoff stage of signoff_5's second
-invocation, where `make handoff-compare` passed at both levels (at most 3.5
-ps apart). The views are written by `write_timing_model` and then corrected in the
+apart). The views were last built by the handoff stage of signoff_6; `make
+handoff-compare` was not run on them (on signoff_5's it passed at both
+levels, at most 3.5 ps apart). The views are written by `write_timing_model` and then corrected in the
 same session, since the model leaves the derates out of the input checks and
 writes only the late clock-to-output arc.
 

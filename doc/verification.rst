@@ -60,9 +60,9 @@ Runs
    * - ``random +seed=1``
      - Random commands, masks, references, packets and register accesses.
 
-The nine runs take about 27 s of simulation together. In commit ``27b17c6``
-``signoff run --only lock,design,bench`` passed at both levels, and every run
-ended in BENCH PASS. Open items of every kind, the bench's included, are
+The nine runs take about 27 s of simulation together. Sign-off's bench check
+ran them on the RTL and the netlists of both levels in signoff_6 (commit
+``9cc4b31``), and every run ended in BENCH PASS; CI runs them on the RTL. Open items of every kind, the bench's included, are
 listed in ``signoff/pending``; it names no miss of the bench.
 
 The design's own assertions (handshake, tag and bus invariants in the RTL)
@@ -118,8 +118,8 @@ simulation of the RTL in Icarus (no control output unknown after reset), and a
 scan shift simulation through the four chains of the placed tile. They read
 what is in the build and build nothing.
 
-Four more read both levels' final databases, and ``make signoff`` runs them
-after sign-off:
+Four more read both levels' final netlists or databases. ``make signoff``
+runs them on the final ones beside the top's sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +165,12 @@ after sign-off:
        alone), and an idle run whose top activity is a SAIF file with three
        ports and no cells (fails on annotation alone).
 
-Unlike ``make checks``, these four depend on the final netlists through make,
-so on a tree without them they build both levels first.
+Three of them read the final netlists and SPEF as they stand and build
+nothing. ``check-scan-top`` reads the placed databases unless
+``SCAN_TOP_DB`` and ``SCAN_TOP_TILE_DB`` name others, as ``make signoff``
+does. Only ``power-figures`` depends on the final netlists through make; on
+a clean tree it stops where ``make top-eco-gds`` stops (see the README), so
+build both levels first.
 
 Verilator traces cells that it inlines into a module only if the line that
 instantiates that module is traced, and tracing the bench's instance of the

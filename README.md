@@ -105,7 +105,8 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Icarus Verilog,
 Verilator, Tcl and a Python with the `klayout` module, the ASAP7 platform of
 OpenROAD-flow-scripts and the installed `signoff` command, which is the
 project's sign-off. Three variables name where they lie, with these defaults
-in `.ci/run`:
+in `.ci/run`. Export them before calling make yourself, since only `.ci/run`
+sets them:
 
 | variable | default | what |
 |---|---|---|
@@ -132,7 +133,9 @@ through a plain flop (`scripts/check_reset_sync.py`, with its bad case). On a
 clean clone of `a242e77` it passed in 19.3 minutes at 6 threads, beside the
 top's sign-off (9 threads), and on a newly laid machine (commit `3197332`) in
 18 minutes. The top's own floorplan check (`make top-check`, 68 targets)
-needs the routed top, so it runs in `make signoff` and not in CI.
+reads the placed top by default, and placing the top takes longer than CI
+allows, so `make signoff` runs it on the final top
+(`TOP_CHECK_DB=build/rdu_top/7_eco.odb`) and CI does not run it.
 
 ### Both levels and sign-off
 
@@ -150,17 +153,23 @@ tile's flow (8 threads), then the tile's sign-off (5) beside the top's flow
 A stage that fails stops only the stages that need its database, and
 `build/signoff/summary.txt` gives each stage's times and result and both
 verdicts. Commit `runs/signoff.csv` after it. `make release` then runs
-`signoff run --release` at both levels on the routed databases without
-rebuilding them. `make signoff-checks` runs the project's checks alone on the
-final databases as they stand; each check target alone (`make check-gating`,
+`signoff run --release` at both levels on the routed databases, which it does
+not rebuild provided no input of the flow has changed since. `make
+signoff-checks` runs the project's checks alone on the final databases as
+they stand; each check target alone (`make check-gating`,
 `make check-slvt`, `make check-utilization`) reads the synthesized or placed
 database unless its variables name another, as `flow/signoff.mk` does.
 
 The top is laid out only over views of the handed-off tile, so build the
-tile first (`make tile-eco-gds`), then the top (`make top-eco-gds`), or both
-with `make signoff`. On a clean tree `make top-eco-gds` alone stops before the
-floorplan and says so; `TOP_ON_ANY_TILE=1` lets a trial go on over the views
-as they stand.
+tile first (`make tile-eco-gds`), then, in a second call, the top (`make
+top-eco-gds THREADS=10`), or both with `make signoff`. The top takes 10
+threads in `make signoff`, and the placer and router give another database
+at another thread count; the stamps do not record the thread count, so a
+later `make signoff` takes a top built at 8 threads as up to date. On a
+clean tree `make top-eco-gds` alone builds the tile through placement, the
+tile views and the top's synthesis, then stops before the top's floorplan
+and says so; `TOP_ON_ANY_TILE=1` lets a trial go on over the views as they
+stand.
 
 ### Hand-off views
 
@@ -168,13 +177,14 @@ as they stand.
 into `build/handoff/` from the final databases, `build/rdu_tile/7_eco` and
 `build/rdu_top/7_eco` (`HANDOFF_TILE` and `HANDOFF_TOP` name others, as a path
 without extension that has `.odb`, `.v`, `.spef` and `.gds` beside it). On a
-tree without them it builds both levels first. The views are the GDS of both
+tree without them, build both levels first as above, or run `make signoff`,
+which writes the views too. The views are the GDS of both
 levels (the top with the tile's layout and the plane store macros as black
 boxes), LEF abstracts with supply pins on M6 (tile) and M9 (top), Liberty
 views at SS, TT and FF, netlists with and without supply pins, the SPEF of
 the final extraction, and the SDC by level and mode. `make handoff-compare`
-holds each Liberty view against its netlist and SPEF at the ports, within 5
-ps. Release 1.0's views were built by the handoff stage of signoff_2, and
+holds the worst setup and hold slack of each group of ports, read through
+each Liberty view, against that of its netlist with SPEF, within 5 ps. Release 1.0's views were built by the handoff stage of signoff_2, and
 `make handoff-compare` passed on them at both levels (at most 4.7 ps
 apart). The views were last built by the handoff stage of signoff_6; `make
 handoff-compare` was not run on them (on signoff_5's it passed at both
@@ -184,8 +194,8 @@ writes only the late clock-to-output arc.
 
 ### Other targets
 
-`make help` lists the stages of both levels, the checks and the hand-off
-targets. Each check has a `-bad` twin that shows it failing on a bad input.
+`make help` lists the main targets: the stages of both levels, the checks
+and the hand-off targets. Each check has a `-bad` twin that shows it failing on a bad input.
 `THREADS` sets the thread count (default 8). Each stage leaves a checkpoint
 in `build/LEVEL/` and runs again only when the content of its inputs changes.
 
@@ -200,3 +210,5 @@ in `build/LEVEL/` and runs again only when the content of its inputs changes.
 | `signoff/`, `designs/` | sign-off configuration and design descriptions of both levels, and `signoff/pending`, the open items |
 | `scripts/`, `tests/sim/`, `tests/cases/` | the project's own checks, their simulation benches and their bad inputs |
 | `runs/` | run table, run records and layout pictures |
+| `doc/` | plan, interface, review, verification, integration and power notes |
+| `.ci/` | the CI entry, `.ci/run` |

@@ -258,7 +258,13 @@ to 105 um from their registers, and a gate whose registers lie in two bands
 stood 40 um from the root of its own tree (run top_route_2, read in
 top_cts_6). So every buffer of the ``clk`` trees, and every gate, is moved to
 the middle of its loads after the tree is built, the leaves first, and long
-clock wires are repaired only then.
+clock wires are repaired only then. Inside a gate's tree the builder can
+still hang a register far from its leaf buffer (``col_en[5]_reg``, 85.6 um
+away and 106.8 ps of slew at TT in signoff_2), so at global route, after the
+second balance and ahead of the repairs, every register or gate clock pin
+more than 60 um from its driver (Manhattan distance) gets a buffer of its
+own. In signoff_5 this buffered 8 pins, and in signoff_6 the worst clock
+pin of the top had 44.98 ps of slew at TT against 60 ps.
 
 The flow balances the trees twice, after the tree on clock wires estimated on
 M5 and again on global-route parasitics. The unit of the balance is a group
@@ -293,7 +299,9 @@ about 14 ps before the mean arrival at SS and 14 ps after it at FF
 (``mask_in[1]`` at 615.2 and 374.2 ps against 629.2 and 359.8 ps, without
 derates), because the delay buffers (BUFx12f, 15.0 ps at SS and 10.3 ps at FF)
 change less from SS to FF than the gated trees that set the mean. This is the
-cause of the top's open hold miss at the sequencer inputs.
+cause of the hold misses at the sequencer inputs that the top's ECO and Vt
+pass repair (see Timing repair). In signoff_6, sign-off gave a port register
+skew of 33.2 ps at SS.
 
 Floorplan
 ---------
@@ -391,8 +399,12 @@ is computed with 8.33 mW a macro, which is on the safe side. The tiles are
 counted at the power of the tile's own sign-off over the sustained stepping
 window of the workload run (``window_start_ns`` to ``window_end_ns``), because
 over the whole run, with its set-up, a tile draws only 4.67 mW (tile_eco_2)
-against 14.9 mW in the window (signoff_1). The top's drop at that power has
-not yet been run.
+against 14.9 mW in the window (signoff_1). At that power the top's drop is
+1.59% on VDD and 1.52% on VSS in signoff_6, and the tile's 0.29% (signoff_2).
+Sign-off feeds the top's M9 straps over their whole length, as supply pins.
+The plan's model of several source points under each bump needs the chip's
+bump map, which is not given, so the drop of the straps between bumps is not
+in these figures.
 
 For hold, every tile input is driven by a port register of a neighbouring
 tile or of the top, and every tile output drives one. The minimum budgets
@@ -442,7 +454,7 @@ The skew is counted once, on the input side, so the two sides meet across a
 tile edge. Each tile checks its own side. Its output registers must not be
 clocked so early that the 28 ps is lost, and its input registers not so late
 that 18 ps is not enough. Flat timing of both levels checks the sum across
-every tile edge at FF, which gave +0.7 ps in signoff_1. The spread of the
+every tile edge at FF, which gave +3.3 ps in signoff_6. The spread of the
 tile clock pins alone is recorded only for the first version of the tile
 tree, on placement parasitics, where the sixteen pins arrived within 0.4 ps
 of each other at SS and FF (run top_cts_4).
@@ -481,7 +493,18 @@ before them it picked a reference register 34 ps later at SS than sign-off's,
 and the sequencer inputs were repaired against the wrong edge (signoff_1). It
 also has a last hold pass that may take setup, followed by a sizing pass that
 gives setup back. The tile's ECO added one hold cell and gave SIGNOFF PASS
-(run tile_eco_2). The top's has not yet run to the end in ``make signoff``.
+(run tile_eco_2).
+
+At the top a pass of threshold-voltage swaps follows the ECO's reroute
+(``flow/top/eco_vt.tcl``). It reads the rerouted database with its SPEF as
+sign-off reads it, one corner a session, and mends the last misses of a few
+picoseconds by swapping cells on each failing path, the launch and capture
+registers included, to a slower or faster flavour. A swap moves no wire, so
+only the GDS is written again. In signoff_6 the ECO left hold at +2.8 ps and
+setup at +5.7 ps in its own sessions with 166 hold buffers, the pass swapped
+two cells, and sign-off gave setup +6.4 ps at SS and hold +4.3 ps at FF. The
+pass cannot add a buffer, so a miss that no swap mends is left to sign-off
+(run eco_vt_1).
 
 Sizes
 -----
@@ -513,7 +536,7 @@ Almost every flop sits behind a clock gate. The ungated ones are the
 synchronizers, the tiles' wake and reset registers, and the sequencer and AHB
 port registers, 398 of the 81,980 flops of both levels (6,748 at the top, run
 synth_1), or 0.49% (``make check-gating`` on the final netlists of
-tile_route_2 and top_route_1).
+signoff_6).
 
 Power plan
 ----------

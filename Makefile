@@ -41,7 +41,7 @@ endef
 
 FORCE:
 
-include flow/tile.mk flow/top.mk flow/top_check.mk flow/ci.mk flow/checks.mk flow/flat.mk flow/scan.mk flow/power.mk flow/signoff.mk
+include flow/tile.mk flow/top.mk flow/top_check.mk flow/ci.mk flow/checks.mk flow/flat.mk flow/scan.mk flow/power.mk flow/signoff.mk flow/ir_feed.mk
 
 # Hand-off views, read once the file exists
 -include flow/handoff.mk

@@ -3,8 +3,9 @@ Power of rdu_top
 
 Standard-cell power at full load, idle and partial load, from the final
 netlists with their extracted parasitics and activity from gate-level runs of
-the testbench, with every pin annotated. ``make power-figures`` gives every
-figure on this page. ``make power-figures-bad`` shows that the check fails on
+the testbench, with every pin annotated. ``make power-figures`` gives the figures
+under Source and Figures, and ``make power-breakdown`` the division of the
+top's own power. ``make power-figures-bad`` shows that the check fails on
 an idle run given the workload's activity, and on a run that leaves the top's
 cells without activity.
 
@@ -90,9 +91,10 @@ the quarter aperture (rows and columns 8 to 23) covers the four middle tiles,
 which draw 9.8 to 9.9 mW each; the other twelve draw 2.6 to 2.9 mW each,
 because their input registers still load and pass the terms and tags east and
 south on every step. On the first routed databases (tile_route_2 and
-top_route_1) the same runs gave 297.3, 9.6 and 93.3 mW, so the signed-off
+top_route_1) the same runs gave 297.3, 9.6 and 93.3 mW in all. The sixteen
+tiles drew 271.56 mW at full load and 4.71 mW at idle there, so the signed-off
 tile's clock tree, with no buffers below the element gates and a fifth of the
-hold cells, saved 30 mW at full load and 4 mW at idle. The top's own cells
+hold cells, saved 28.9 mW at full load and 3.3 mW at idle. The top's own cells
 draw 8.3 mW more at idle than in top_route_2 (3.8 mW), and the breakdown
 below gives the cause.
 
@@ -155,7 +157,9 @@ at idle and 69.3 mW at partial load, given apart and not counted in the
 ratios. These are estimates: the kit has only a typical view of the macro,
 and its power model charges a fixed energy on every edge of the read and write
 clocks, which run in all three runs, so the figure hardly depends on the
-reads and writes. The static IR drop budget counts 4 mW per macro.
+reads and writes. The specification's static IR drop budget counts 4 mW per
+macro, and sign-off's drop analysis counts 8.33 mW a macro (the locked 4 mW
+on top of the view's 4.33 mW), which is listed as open.
 
 Refreshing the figures
 ----------------------

@@ -24,7 +24,7 @@ help:
 	@echo "checks:     checks checks-bad signoff-checks check-gating check-slvt check-utilization check-reset-x check-reset-sync"
 	@echo "            check-scan-tile check-scan-top flat-timing clock-tree-figures power-figures power-breakdown top-check tile-check"
 	@echo "            each check has a -bad twin that must fail"
-	@echo "hand-off:   handoff handoff-compare flag-pin-table"
+	@echo "hand-off:   handoff handoff-compare flag-pin-table ir-feed"
 	@echo "sign-off:   ci signoff release"
 	@echo "THREADS=$(THREADS)"
 

@@ -10,12 +10,14 @@ testbench runs (``+test=NAME``) and the flow or sign-off runs that cover it.
 Where no recorded run covers a case, the row says so. The testbench checks
 every flag and slot tag against the reference model in every run.
 
-The table gives the covering runs as of signoff_6, the first ``make
-signoff`` from a clean checkout that signed both levels off (SIGNOFF PASS at
-``rdu_tile`` and ``rdu_top``, with every project check passed). Every bench run passed in CI (``make ci``,
-last on a clean clone of commit ``7a95826``), in the tile's sign-offs of tile_eco_2, signoff_1, signoff_2
-and signoff_6, and in the top's sign-offs of top_route_1, signoff_1, signoff_2
-and signoff_6, where gate simulation ran the bench on the netlists as well. The
+The table gives the covering runs as of signoff_7. It and signoff_6 are
+the two ``make signoff`` runs from a clean checkout that signed both levels
+off (SIGNOFF PASS at ``rdu_tile`` and ``rdu_top``, with every project check
+passed); the figures in the table are signoff_6's unless signoff_7 is
+named. Every bench run passed in CI (``make ci``,
+last on a clean clone of commit ``7a95826``), in the tile's sign-offs of tile_eco_2, signoff_1, signoff_2,
+signoff_6 and signoff_7, and in the top's sign-offs of top_route_1, signoff_1, signoff_2,
+signoff_6 and signoff_7, where gate simulation ran the bench on the netlists as well. The
 sign-off of top_route_2 covered slack, clocks, electrical and IR drop only and
 was not recorded.
 
@@ -37,7 +39,7 @@ was not recorded.
        as zone 1's reference term. A line has 14 zone advances, and an advance
        in zone 15 keeps zone 15 and sets ``ERROR.ZONE``.
      - ``commands``: a step right after a line start, and 15 zone advances in
-       one line. Run in CI, tile_eco_2, top_route_1, signoff_1, signoff_2 and signoff_6.
+       one line. Run in CI, tile_eco_2, top_route_1, signoff_1, signoff_2, signoff_6 and signoff_7.
    * - R2
      - The reference term was slot state added at edge 4 but written at edge 2
        by a zone advance, so a step followed by a zone advance of the same slot
@@ -47,7 +49,7 @@ was not recorded.
        the plane register.
      - ``commands``: step, zone advance, step of one slot in consecutive cycles,
        and two zone advances back to back. Run in CI, tile_eco_2, top_route_1,
-       signoff_1, signoff_2 and signoff_6.
+       signoff_1, signoff_2, signoff_6 and signoff_7.
    * - R3
      - No tile port carried the valid early enough for the root clock gate, and
        leaving the input registers ungated put clock gating at 94.4%.
@@ -56,7 +58,7 @@ was not recorded.
        their own gate (wake or registered valid), the root gate opens from the
        registered valid.
      - ``commands``: single steps after long idle gaps, run in CI, tile_eco_2,
-       top_route_1, signoff_1, signoff_2 and signoff_6. ``make check-gating`` gives 99.51% of flops
+       top_route_1, signoff_1, signoff_2, signoff_6 and signoff_7. ``make check-gating`` gives 99.51% of flops
        gated over both levels on the final netlists of signoff_6 (as in
        signoff_2, tile_route_2 and top_route_1), and its bad input is the tile with its
        input registers ungated.
@@ -70,7 +72,7 @@ was not recorded.
        and ``taken`` on the fabric reset and keeps its current buffer.
      - ``compute_reset`` and ``fabric_reset``: each reset alone at each
        handshake phase, with traffic running. Run in CI, tile_eco_2,
-       top_route_1, signoff_1, signoff_2 and signoff_6.
+       top_route_1, signoff_1, signoff_2, signoff_6 and signoff_7.
    * - R5
      - The fabric acted on buffer state that was several cycles old, so a
        second packet for a slot overwrote the buffer that had just been marked
@@ -81,7 +83,7 @@ was not recorded.
        register in front of an input buffer.
      - ``stream``: back-to-back packets for one slot, a packet finishing with
        its slot's line start, all four slots interleaved with line starts. Run
-       in CI, tile_eco_2, top_route_1, signoff_1, signoff_2 and signoff_6.
+       in CI, tile_eco_2, top_route_1, signoff_1, signoff_2, signoff_6 and signoff_7.
    * - R6
      - An AHB transfer in the first cycle after ``fab_rst_n`` rose was answered
        OKAY and lost, and sequencer commands in the first cycles after
@@ -91,7 +93,7 @@ was not recorded.
        and mask writes are taken only while ``seq_accept`` is high, which it
        is only once the tiles are out of reset.
      - ``compute_reset`` and ``fabric_reset``: accesses in the first cycle after
-       each reset, run in CI, tile_eco_2, top_route_1, signoff_1, signoff_2 and signoff_6. ``make
+       each reset, run in CI, tile_eco_2, top_route_1, signoff_1, signoff_2, signoff_6 and signoff_7. ``make
        check-reset-x``, the four-state reset simulation of the RTL, passed
        when it was added in commit ``4921b47``, on the frozen RTL, and in the
        checks of signoff_6.
@@ -104,7 +106,7 @@ was not recorded.
        its slot in the same cycle.
      - ``commands``: a mask write in the cycle of its slot's line start, and an
        aperture that grows between lines. Run in CI, tile_eco_2, top_route_1,
-       signoff_1, signoff_2 and signoff_6.
+       signoff_1, signoff_2, signoff_6 and signoff_7.
    * - R8
      - A line count crossing bit by bit could read 0x1FF between 0x0FF and
        0x100, and a cleared error bit read back as 1 just after the clear.
@@ -112,14 +114,14 @@ was not recorded.
      - The count is Gray-coded before it crosses, and the read-back delay of a
        clear is specified, with a set winning over a clear.
      - ``ahb``: counter reads during traffic against the model, and a clear
-       followed by reads. Run in CI, tile_eco_2, top_route_1, signoff_1, signoff_2 and signoff_6.
+       followed by reads. Run in CI, tile_eco_2, top_route_1, signoff_1, signoff_2, signoff_6 and signoff_7.
    * - R9
      - A tile port split of 55% outside and 45% inside added up to 944 ps, but
        only 915 ps remain after the setup uncertainty.
      - minor
      - 503 ps outside and 412 ps inside.
      - The tile's functional constraints. The tile's sign-off timing passes in
-       tile_eco_2, signoff_1, signoff_2 and signoff_6 (+16.4 ps setup at SS). ``make
+       tile_eco_2, signoff_1, signoff_2, signoff_6 and signoff_7 (+16.4 ps setup at SS). ``make
        flat-timing`` on the databases of signoff_6 gives +6.8 ps setup at SS
        over both levels and +250.6 ps across the tile edges.
    * - S1
@@ -133,7 +135,7 @@ was not recorded.
        ignores ``full`` until it has seen the fabric's live flag drop and rise
        again.
      - ``compute_reset``: a 2 ns pulse with a finished packet waiting. Run in
-       CI, tile_eco_2, top_route_1, signoff_1, signoff_2 and signoff_6.
+       CI, tile_eco_2, top_route_1, signoff_1, signoff_2, signoff_6 and signoff_7.
    * - S2
      - The reset synchronizer's output fell asynchronously into flops that take
        reset through their D logic, so at one edge a write address could take
@@ -169,7 +171,7 @@ was not recorded.
        is high, and the held transfer is served once the logic is out of
        reset.
      - ``fabric_reset``: a write and a read in that cycle with HREADY driven by
-       another slave. Run in CI, tile_eco_2, top_route_1, signoff_1, signoff_2 and signoff_6.
+       another slave. Run in CI, tile_eco_2, top_route_1, signoff_1, signoff_2, signoff_6 and signoff_7.
    * - S5
      - A row term plus the reference term could overflow 16 bits although the
        total step was legal, and give a wrong flag with no error.
@@ -177,7 +179,7 @@ was not recorded.
      - The specification requires row term plus reference to fit in signed
        16 bits, and an overflow in an enabled row sets ``ERROR.REFERENCE``.
      - ``commands``: row 24,576, reference 16,384, column -16,384. Run in CI,
-       tile_eco_2, top_route_1, signoff_1, signoff_2 and signoff_6.
+       tile_eco_2, top_route_1, signoff_1, signoff_2, signoff_6 and signoff_7.
    * - S6
      - Mask writes right after reset could be lost while slot control was still
        in reset, and the masks' reset value was not given.
@@ -185,7 +187,7 @@ was not recorded.
      - ``seq_accept`` says when commands and mask writes are taken, and the
        masks reset to all ones.
      - ``compute_reset``: mask writes waiting for ``seq_accept`` after reset.
-       Run in CI, tile_eco_2, top_route_1, signoff_1, signoff_2 and signoff_6.
+       Run in CI, tile_eco_2, top_route_1, signoff_1, signoff_2, signoff_6 and signoff_7.
    * - A1
      - With minimum port budgets of 0 ps, the tile's inputs counted from the
        mean clock arrival while its port registers sat up to 50 ps after it at
@@ -200,9 +202,9 @@ was not recorded.
        registers without a tree, the tree is balanced, and the chains are
        stitched again by clock net after the tree.
      - tile_route_3 (566 hold cells, 49.9% utilization), and the tile's
-       sign-offs in tile_eco_2, signoff_1, signoff_2 and signoff_6 (hold +4.9 ps,
+       sign-offs in tile_eco_2, signoff_1, signoff_2, signoff_6 and signoff_7 (hold +4.9 ps,
        SIGNOFF PASS). Flat timing gives +3.3 ps of hold at FF across the tile
-       edges in signoff_2 and signoff_6 (+0.7 ps in signoff_1). The 10 ps spread of the tile clock pins that the input
+       edges in signoff_2 and signoff_6, and +4.6 ps in signoff_7 (+0.7 ps in signoff_1). The 10 ps spread of the tile clock pins that the input
        budget allows has no routed figure of its own, only 0.4 ps on
        placement parasitics in top_cts_4.
    * - A2
@@ -265,7 +267,7 @@ was not recorded.
        swaps and sizing, then reroutes every signal net from the global
        route's guides. The top's ECO reads the SDC after the parasitics. The
        ECO's result (``7_eco``) is signed off and handed off.
-     - Tile: tile_eco_2, signoff_1, signoff_2 and signoff_6 (one hold cell, no router
+     - Tile: tile_eco_2, signoff_1, signoff_2, signoff_6 and signoff_7 (one hold cell, no router
        violation, SIGNOFF PASS). Top: signoff_2, where the ECO repaired hold
        with SLVT buffers only and kept 20 ps of setup margin for the reroute
        (trials top_eco_3 and top_eco_4 in top_cts_7), and sign-off met setup

@@ -181,7 +181,7 @@ mean of ``fab_clk`` at SS and TT, so there its reference is 8.3 ps early at
 SS (561.8 ps) and 1.9 ps early at TT (428.4 ps).
 
 ``make clock-tree-figures`` over both levels' netlists and SPEF gives the
-spread of the trees, as late arrivals with the 5% derate (signoff_2, final
+spread of the trees, as late arrivals with the 5% derate (signoff_7, final
 databases of both levels). It runs at SS and FF only.
 
 .. list-table::
@@ -195,40 +195,40 @@ databases of both levels). It runs at SS and FF only.
      - FF skew
    * - ``clk``, top's registers
      - 6,237
-     - 585.3 / 634.9 / 687.7 ps
-     - 102.4 ps
-     - 376.8 / 391.1 / 430.3 ps
-     - 53.5 ps
+     - 585.3 / 634.5 / 716.9 ps
+     - 131.5 ps
+     - 376.7 / 390.8 / 447.1 ps
+     - 70.4 ps
    * - ``clk``, tiles' registers
      - 75,232
-     - 602.8 / 633.6 / 659.2 ps
-     - 56.4 ps
-     - 374.8 / 397.0 / 420.4 ps
-     - 45.6 ps
+     - 602.8 / 633.6 / 659.5 ps
+     - 56.7 ps
+     - 374.8 / 397.0 / 420.6 ps
+     - 45.8 ps
    * - ``clk``, all registers
      - 81,469
-     - 585.3 / 633.7 / 687.7 ps
-     - 102.4 ps
-     - 374.8 / 396.5 / 430.3 ps
-     - 55.5 ps
+     - 585.3 / 633.7 / 716.9 ps
+     - 131.5 ps
+     - 374.8 / 396.5 / 447.1 ps
+     - 72.3 ps
    * - ``clk``, macro read clocks
      - 16
-     - 638.9 / 646.5 / 663.1 ps
-     - 24.2 ps
-     - 385.4 / 392.2 / 404.8 ps
-     - 19.4 ps
+     - 636.9 / 645.6 / 662.9 ps
+     - 26.0 ps
+     - 385.4 / 391.7 / 404.9 ps
+     - 19.5 ps
    * - ``fab_clk``, top's registers
      - 511
-     - 595.9 / 611.9 / 638.5 ps
-     - 42.6 ps
-     - 371.6 / 377.3 / 383.1 ps
-     - 11.5 ps
+     - 596.3 / 612.5 / 638.5 ps
+     - 42.2 ps
+     - 372.0 / 377.8 / 383.1 ps
+     - 11.1 ps
    * - ``fab_clk``, macro write clocks
      - 16
-     - 558.6 / 591.4 / 621.8 ps
-     - 63.2 ps
-     - 352.2 / 374.3 / 404.1 ps
-     - 51.9 ps
+     - 558.6 / 590.0 / 616.4 ps
+     - 57.7 ps
+     - 352.2 / 373.2 / 400.1 ps
+     - 47.9 ps
 
 The top's registers and the tiles' are clocked together. The top's are
 1.3 ps later at SS and 5.9 ps earlier at FF. In signoff_2 sign-off gives a

@@ -65,3 +65,6 @@ signoff_5,rdu_top,eco,-1.1,-1.1,-8.9,0,0,4742.8,31136,sign-off (first invocation
 signoff_5,rdu_top,eco_vt,3.4,0.0,-1.05,0,0,4742.8,31136,second invocation at a242e77 (1:11:03 wall): Vt pass swapped 8 cells; sign-off FAIL on hold alone: 3 endpoints by 1.9 ps in all (2 scan links and seq_mask[0]); setup met; flat timing -4.0 ps SS / -1.1 ps FF
 eco_vt_1,rdu_top,eco_vt,3.4,0.0,3.8,,,,,9cc4b31 on signoff_5's rerouted top: Vt pass with launch and capture registers offered swapped 11 cells (4 registers to RVT); figures from own one-corner sessions not sign-off; a buffer stage stopped on DRT-1231 and was dropped
 signoff_6,rdu_top,eco_vt,6.4,0.0,4.3,0,0,4751.1,,9cc4b31 make signoff from a clean checkout (2:54:40 wall): SIGNOFF PASS at both levels; every project check passed; flat timing +6.8 ps SS / +3.3 ps FF; clock slew 45.0 ps; port skew 33.2 ps; IR 1.59%
+signoff_7,rdu_tile,eco,16.4,0.0,4.9,0,0,7991.8,,7a95826 make signoff from a clean checkout: tile SIGNOFF PASS 27 as in signoff_6; --release PASS 28
+signoff_7,rdu_top,global_route,-9.2,,-55.6,0,,,,522 hold buffers; 8 far clock pins buffered; balance target 683.6 ps at SS; -8.1 ps hold left on 47 endpoints
+signoff_7,rdu_top,eco_vt,4.0,0.0,3.3,0,0,,,7a95826 make signoff from a clean checkout (5:27:28 wall on a slower host): SIGNOFF PASS at both levels; ECO 429 hold buffers; Vt pass 0 swaps; every project check passed; flat timing +4.1 ps SS / +3.3 ps FF; clock slew 46.0 ps; port skew 32.6 ps; IR 1.57%; top --release not finished

@@ -8,7 +8,7 @@ channel array. It is hardened on ASAP7 as one top partition (`rdu_top`) over
 sixteen identical tiles (`rdu_tile`) of 8 x 8 elements, with a plane store of
 16 two-clock SRAM macros written over AXI4-Stream and configured over AHB-Lite.
 
-![rdu_top after routing, its ECO and the Vt pass, run signoff_6](doc/top_layout_small.png)
+![rdu_top after routing, its ECO and the Vt pass, run signoff_7](doc/top_layout_small.png)
 
 The specification is in `doc/plan.rst` (element, pipeline, clocking,
 floorplan, budgets), `doc/interface.rst` (ports, registers and every rule at
@@ -20,51 +20,67 @@ clocks, budgets, resets and scan, `doc/flag_pins.rst` the flag pin order and
 
 ## Status
 
-**Both levels are signed off.** Run signoff_6, one `make -j signoff` from a
-clean checkout of commit `9cc4b31` with an empty build folder, took 2 h 55 min
-and gave SIGNOFF PASS at `rdu_tile` (27 checks) and at `rdu_top` (29 checks),
-and every project check passed (flat timing, scan shift, four-state reset,
-gating and SLVT shares, utilization and channels, clock tree figures, power
-ratios with every pin annotated). The RTL is the one frozen at commit
+**Both levels are signed off.** Run signoff_7, one `make -j signoff` from a
+clean checkout of commit `7a95826` with an empty build folder, gave SIGNOFF
+PASS at `rdu_tile` (27 checks) and at `rdu_top` (29 checks), and every
+project check passed (flat timing, scan shift, four-state reset, gating and
+SLVT shares, utilization and channels, clock tree figures, power ratios with
+every pin annotated). It took 5 h 27 min, over the five hours that the
+target allows, where signoff_6 (commit `9cc4b31`, the same flow) took 2 h
+55 min with the same results; every stage of signoff_7 ran 1.6 to 2.0 times
+slower, the single-threaded checks too. The RTL is the one frozen at commit
 `68e48bd` (see RTL freeze in `doc/plan.rst`). Release 1.0 (below) is still
-the last release; no release has been cut from signoff_6.
+the last release: the tile's `signoff run --release` passed on signoff_7's
+databases, and the top's was not finished.
 
-Figures come from signoff_6 (commit `9cc4b31`, run record
-`runs/signoff_6.rst`) unless the table names another run.
+Figures come from signoff_7 (commit `7a95826`, run record
+`runs/signoff_7.rst`) unless the table names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | element updates per cycle | at least 1,024 | 1,024 | bench `+test=workload` |
 | command to flags | at most 14 cycles, equal for all elements | 13, equal | bench `+test=workload` |
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, under 5 hours | PASS at both levels, 2 h 55 min from an empty build folder | signoff_6 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; `--release` PASS, 28 checks | signoff_6 |
-| tile setup (SS) and hold, sign-off | 0 | +16.4 ps, +4.9 ps | signoff_6 |
-| tile cells, utilization | estimate 26,000; 52% | 22,958 (signoff_5, the same tile); 49.9% in the locked outline of 89.2 x 89.6 um | signoff_6 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | signoff_6 |
-| top setup (SS) and hold (FF), sign-off | 0 | setup +6.4 ps at `seq_mask[23]`; hold +4.3 ps at `seq_mask[12]` (45,422 endpoints) | signoff_6 |
-| top port register skew | 47.15 ps | 33.2 ps at SS | signoff_6 |
-| top clock slew (TT) | 60 ps | 44.98 ps, 0 of 6,748 clock pins over | signoff_6 |
-| top cells | sign-off's bar 48,000 (32,000 planned) | 17,148, buffers and ties aside; hold buffers: 4,520 at the tree, 632 at global route, 166 in the ECO | signoff_6 |
-| channels between tiles | at most 10 um | 8.05 and 8.09 um | signoff_6 |
-| top outline | at most 195,000 um2 | 426.8 x 453.6 um (193,600 um2) | signoff_6 |
-| static IR drop | tile 1%, top 2% | top 1.59% (VDD), 1.52% (VSS), each macro at 8.33 mW; tile 0.29% (signoff_2, the same tile) | signoff_6 |
-| flat timing, both levels' netlists and SPEF | 0 | setup +6.8 ps at SS, hold +3.3 ps at FF; across tile edges +250.6 and +3.3 ps; inside the tiles +20.0 and +6.4 ps (`make flat-timing`) | signoff_6 |
-| SLVT share | at most 28% | 2.27% of 398,457 cells (`make check-slvt`) | signoff_6 |
-| clock-gated flops | at least 95% | 99.51% of 81,980 (`make check-gating`) | signoff_6 |
-| standard-cell power at TT, final netlists and SPEF, every pin annotated | | 276.0 mW full load, 13.5 mW idle, 94.1 mW partial load; plane store macros 69.2 mW apart, an estimate on their typical-only view; sign-off's total 405.2 mW (`doc/power.rst` gives release 1.0's figures) | signoff_6 |
-| idle and partial power ratios | at most 15% and 40% | 4.9% and 34.1% (`make power-figures`) | signoff_6 |
-| scan shift through every chain | all chains | tile 4 of 4 and top 18 of 18 on the final databases | signoff_6 |
-| four-state reset simulation | no unknown control output | PASS (`make check-reset-x`) | signoff_6 |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, under 5 hours | PASS at both levels; 5 h 27 min (signoff_7), 2 h 55 min (signoff_6) | signoff_7, signoff_6 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; `--release` PASS, 28 checks | signoff_7 |
+| tile setup (SS) and hold, sign-off | 0 | +16.4 ps, +4.9 ps | signoff_7 |
+| tile cells, utilization | estimate 26,000; 52% | 22,958; 49.9% in the locked outline of 89.2 x 89.6 um | signoff_7 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | signoff_7 |
+| top setup (SS) and hold (FF), sign-off | 0 | setup +4.0 ps at `seq_mask[17]`; hold +3.3 ps at the scan link into `tag_row_mask[18]_reg` | signoff_7 |
+| top port register skew | 47.15 ps | 32.6 ps at SS | signoff_7 |
+| top clock slew (TT) | 60 ps | 46.0 ps, 0 of 6,748 clock pins over | signoff_7 |
+| top cells | sign-off's bar 48,000 (32,000 planned) | 17,148, buffers and ties aside; hold buffers: 4,520 at the tree, 522 at global route, 429 in the ECO | signoff_7 |
+| channels between tiles | at most 10 um | 8.05 and 8.09 um | signoff_7 |
+| top outline | at most 195,000 um2 | 426.8 x 453.6 um (193,600 um2) | signoff_7 |
+| static IR drop | tile 1%, top 2% | top 1.57% (VDD), 1.53% (VSS), each macro at 8.33 mW, straps held along their length; tile 0.29% | signoff_7 |
+| flat timing, both levels' netlists and SPEF | 0 | setup +4.1 ps at SS, hold +3.3 ps at FF; across tile edges +251.8 and +4.6 ps; inside the tiles +19.9 and +6.4 ps (`make flat-timing`) | signoff_7 |
+| SLVT share | at most 28% | 2.27% of 398,469 cells (`make check-slvt`) | signoff_7 |
+| clock-gated flops | at least 95% | 99.51% of 81,980 (`make check-gating`) | signoff_7 |
+| standard-cell power at TT, final netlists and SPEF, every pin annotated | | 276.0 mW full load, 13.5 mW idle, 94.1 mW partial load; plane store macros 69.2 mW apart, an estimate on their typical-only view; sign-off's total 405.2 mW | signoff_7 |
+| idle and partial power ratios | at most 15% and 40% | 4.9% and 34.1% (`make power-figures`) | signoff_7 |
+| scan shift through every chain | all chains | tile 4 of 4 and top 18 of 18 on the final databases | signoff_7 |
+| four-state reset simulation | no unknown control output | PASS (`make check-reset-x`) | signoff_7 |
 
 The bench covers 100% of the tile's lines and branches and 99.5% of the
 top's lines and 99.3% of its branches (sign-off's coverage check, in CI).
 
 Open:
 
-- No release has been cut from signoff_6: the top's `signoff run --release`,
-  `make handoff-compare` and `make power-breakdown` were not run on its
-  databases, and `doc/power.rst` and `doc/integration.rst` still give
-  release 1.0's (signoff_2's) figures.
+- No release has been cut from signoff_6 or signoff_7. On signoff_7's
+  databases the tile's `signoff run --release` passed (28 checks) and the
+  top's was started and stopped unfinished (its DRC alone takes about an
+  hour on that host); `make handoff-compare` and `make power-breakdown`
+  were not run on them. `doc/power.rst` gives signoff_7's power figures,
+  and `doc/integration.rst` its sign-off, clock and flat figures, with the
+  hand-off comparison and the power breakdown of earlier runs.
+- `make signoff` took 5 h 27 min in signoff_7 against the five hours
+  allowed (2 h 55 min in signoff_6 with the same flow). Every stage ran 1.6
+  to 2.0 times slower, which points at the host; the run was not repeated.
+- Sign-off feeds the top's M9 straps along their whole length. The plan
+  models the chip's feed as several source points under each bump, and no
+  bump map is given. `make ir-feed` writes a sign-off configuration that
+  feeds each strap only every `IR_FEED_PITCH` um (50 by default) and runs
+  sign-off's power and drop checks with it; it has not been run on the top,
+  so the drop with point feeds is not known.
 - The plane store macros count at 8.33 mW each in the static drop where the
   specification states 4 mW (the locked `macro_mw` is added to the power
   that the macro's Liberty view already gives); listed in `signoff/pending`.
@@ -74,8 +90,9 @@ Open:
   630 hold buffers at global route, signoff_4 and signoff_5 with about
   2,190), so a rerun of the top's flow need not give the same database. The
   ECO and the Vt pass closed both kinds (signoff_2 with the ECO alone,
-  signoff_6 with 2 Vt swaps after it); signoff_5's kind was closed only in
-  own sessions of the pass on its database (run record eco_vt_1), not by
+  signoff_6 with 2 Vt swaps after it, signoff_7, which matched signoff_6 up
+  to global route, with none); signoff_5's kind was closed only in own
+  sessions of the pass on its database (run record eco_vt_1), not by
   sign-off.
 - The Vt pass can only swap cells; where no swap mends a miss it leaves it
   to sign-off. A buffer stage for such misses stopped on DRT-1231 in the
@@ -95,7 +112,9 @@ allows no open item. **The released block is not signed off.** Since the
 release, global route buffers every clock pin more than 60 um from its
 driver (commit `aafbfec`), which mended that pin in signoff_5, and a Vt pass
 follows the top's ECO (commit `a242e77`). signoff_5's databases were not
-released, since its top fails sign-off.
+released, since its top fails sign-off. signoff_6 and signoff_7 signed both
+levels off, and the top's release run on signoff_7's databases did not
+finish (see Open).
 
 ## Build and test
 
@@ -131,8 +150,9 @@ its floorplan and scan targets (`scripts/check_floorplan.tcl`, also shown to
 fail on a bad table) and checks that the reset synchronizers reach logic only
 through a plain flop (`scripts/check_reset_sync.py`, with its bad case). On a
 clean clone of `a242e77` it passed in 19.3 minutes at 6 threads, beside the
-top's sign-off (9 threads), and on a newly laid machine (commit `3197332`) in
-18 minutes. The top's own floorplan check (`make top-check`, 68 targets)
+top's sign-off (9 threads), on a newly laid machine (commit `3197332`) in
+18 minutes, and on a clean clone of `8146c2f` in 30 minutes at 4 threads,
+beside the top's flow (10 threads). The top's own floorplan check (`make top-check`, 68 targets)
 reads the placed top by default, and placing the top takes longer than CI
 allows, so `make signoff` runs it on the final top
 (`TOP_CHECK_DB=build/rdu_top/7_eco.odb`) and CI does not run it.
@@ -186,7 +206,7 @@ the final extraction, and the SDC by level and mode. `make handoff-compare`
 holds the worst setup and hold slack of each group of ports, read through
 each Liberty view, against that of its netlist with SPEF, within 5 ps. Release 1.0's views were built by the handoff stage of signoff_2, and
 `make handoff-compare` passed on them at both levels (at most 4.7 ps
-apart). The views were last built by the handoff stage of signoff_6; `make
+apart). The views were last built by the handoff stage of signoff_7; `make
 handoff-compare` was not run on them (on signoff_5's it passed at both
 levels, at most 3.5 ps apart). The views are written by `write_timing_model` and then corrected in the
 same session, since the model leaves the derates out of the input checks and

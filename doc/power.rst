@@ -18,12 +18,12 @@ Source
    * - Item
      - Source
    * - tile netlist and SPEF
-     - run signoff_2, the signed-off tile (``7_eco.v``, ``7_eco.spef``)
+     - run signoff_7, the signed-off tile (``7_eco.v``, ``7_eco.spef``)
    * - top netlist and SPEF, tile views
-     - run signoff_2 (``7_eco.v``, ``7_eco.spef``, ``views/rdu_tile.lef``
+     - run signoff_7, the signed-off top (``7_eco.v``, ``7_eco.spef``, ``views/rdu_tile.lef``
        and ``views/rdu_tile_TT.lib``)
    * - flow, bench and scripts
-     - commit ``4c04d34``, in the checks stage of ``make signoff``
+     - commit ``7a95826``, in the checks stage of ``make signoff``
    * - corner
      - TT: the kit's TT NLDM libraries (RVT, LVT, SLVT) at 0.7 V and 25 C;
        ``clk`` at 943 ps, ``fab_clk`` at 2.0 ns, propagated clocks
@@ -35,7 +35,7 @@ Source
        987, 774 and 985 cycles of ``clk``. Each run passes the bench's checks
        on the netlists.
    * - annotation
-     - 100% in every run at both levels: 111,242 of 111,242 pins of the top,
+     - 100% in every run at both levels: 111,288 of 111,288 pins of the top,
        and 84,720 of 84,720 pins in each of the sixteen tiles, each tile with
        its own activity. The check fails under 95% in any run at either level.
 
@@ -56,17 +56,17 @@ the tile's netlist and SPEF with that instance's activity.
      - Idle
      - Partial load
    * - top's own cells
-     - 33.32
+     - 33.40
      - 12.12
-     - 22.12
+     - 22.16
    * - tiles, 16 instances
      - 242.65
      - 1.39
      - 71.98
    * - total
-     - 275.97
+     - 276.05
      - 13.51
-     - 94.10
+     - 94.14
 
 .. list-table::
    :header-rows: 1
@@ -102,10 +102,11 @@ Where the top's own power goes
 ------------------------------
 
 ``make power-breakdown`` divides the top's own standard-cell power among
-classes of cell, with the same views, parasitics and activity as the
+classes of cell, with views, parasitics and activity made as for the
 figures above (``scripts/power_breakdown.tcl``; the classes follow the
-cells' names and masters). On signoff_2's final databases (commit
-``886e13a``):
+cells' names and masters). It was not run on signoff_7's databases. On
+signoff_2's final databases (commit ``886e13a``), whose top drew 33.32,
+12.12 and 22.12 mW in the three runs:
 
 .. list-table::
    :header-rows: 1
@@ -175,4 +176,5 @@ this page were made. Other databases are named with ``POWER_TILE_NETLIST``,
 figures of each tile instance and of the top, with their internal, switching
 and leakage parts and their annotated pins, are in ``rdu_tile.txt`` and
 ``rdu_top.txt`` beside it. In signoff_2 the checks stage, with the activity
-at ``POWER_JOBS=3`` beside the other checks, took 30 minutes in all.
+at ``POWER_JOBS=3`` beside the other checks, took 30 minutes in all, and 59
+minutes in signoff_7 on a slower host.

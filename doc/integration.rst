@@ -11,25 +11,27 @@ macros. What each port does is in the interface specification (Interface of
 rdu_top). This page gives what the chip needs to place, feed, clock, time and
 test the block.
 
-The block is not signed off. The tile is, and the figures of the top come
-from the second ``make signoff`` run, signoff_2, on the final databases after
-the timing ECO of both levels. Its sign-off of the top met setup (+6.1 ps at
-SS) and hold (+1.9 ps at FF, at a plane store macro and so an estimate) at
-every corner, but one clock pin is over the clock slew limit (see the open
-items). Figures that signoff_2 did not measure are named with the earlier
-run that made them. Flat figures are from ``make flat-timing`` and ``make
-clock-tree-figures``, which ran in the checks of signoff_2.
+Both levels are signed off. The figures on this page come from run
+signoff_7, one ``make signoff`` from a clean checkout of commit ``7a95826``,
+on the final databases after the timing ECO of both levels, unless another
+run is named. Its sign-off gave SIGNOFF PASS at ``rdu_tile`` and at
+``rdu_top``, setup +4.0 ps at SS and hold +3.3 ps at FF at the top. The
+tile's release run passed on those databases, and the top's did not finish,
+so the last release is still release 1.0 (signoff_2, not signed off; see the
+README). Flat figures are from ``make flat-timing`` and ``make
+clock-tree-figures``, which ran in the checks of signoff_7.
 
 The views that this page describes (GDS, LEF, Liberty, netlists, SPEF and
 SDC of both levels) are built by ``make handoff`` into ``build/handoff/``,
-as the README says. They were last built in signoff_2, from the final
-databases of both levels. ``make handoff-compare`` was then run on those
-views and gave PASS at both levels. The worst slack of each group of ports
-(setup at SS and hold at FF, inputs and outputs) read through the Liberty
-view lies within 5 ps of that of the netlist with SPEF, at most 4.7 ps apart
-(the top's inputs at setup). At a single port the top's view reads up to
-11.1 ps less setup slack (``plane_tdata[37]``, which has about 600 ps) and
-up to 4.9 ps more hold slack than the netlist.
+as the README says. They were last built in signoff_7, from the final
+databases of both levels. ``make handoff-compare`` was not run on those
+views. On signoff_2's views it gave PASS at both levels. The worst slack of
+each group of ports (setup at SS and hold at FF, inputs and outputs) read
+through the Liberty view lay within 5 ps of that of the netlist with SPEF,
+at most 4.7 ps apart (the top's inputs at setup), and 3.5 ps on signoff_5's.
+At a single port the top's view read up to 11.1 ps less setup slack
+(``plane_tdata[37]``, which has about 600 ps) and up to 4.9 ps more hold
+slack than the netlist (signoff_2).
 
 Outline and layers
 ------------------
@@ -62,7 +64,7 @@ The block uses every metal layer up to M9, so there is no routing channel
 for the chip over it. The placement, orientation and halos of the tiles and
 macros, the pin sides and the routing layers are held to the top's floorplan
 targets by ``make top-check`` (all 68 pass on the final database of
-signoff_2).
+signoff_7).
 
 Supply and IR drop
 ------------------
@@ -87,9 +89,13 @@ straps alternate at a pitch of 10 um.
 The chip must feed every strap, and the plan's budget assumes several feed
 points on the straps under each bump rather than one point a bump. Sign-off's
 static analysis held every strap at the supply over its whole length, so the
-figures below leave out any drop in the chip's grid up to the straps. They
+figures below leave out any drop in the chip's grid up to the straps and
+along the straps between the chip's feed points. No bump map is given, so
+that share has not been analysed. ``make ir-feed IR_FEED_PITCH=P`` runs
+sign-off's drop analysis with each strap fed only every P um, once the
+chip's pitch is known; it has not been run yet. They
 are static drops at 0.7 V with the power of sign-off's workload run at TT,
-405.1 mW for the block in signoff_2. Each tile counts with the 14.89 mW of
+405.2 mW for the block in signoff_7. Each tile counts with the 14.89 mW of
 its sustained window (2,107 to 3,063 ns of the run), so the top's drop is the
 figure at full load. The macros' share of that power comes from their
 typical-only view, so the power and the drops are estimates.
@@ -107,14 +113,14 @@ and 2% at the top, because the drops of the two levels add.
    * - tile
      - 1%
      - 0.29% (2.0 mV) at the 14.89 mW of the sustained window
-     - signoff_2
+     - signoff_7
    * - top
      - 2%
-     - 1.57% (11.0 mV) on VDD, 1.52% on VSS, with each tile at 14.89 mW;
+     - 1.57% (11.0 mV) on VDD, 1.53% on VSS, with each tile at 14.89 mW;
        2.02% in top_route_1 before the M8 and M9 straps every 10 um
-     - signoff_2, top_route_1
+     - signoff_7, top_route_1
 
-In signoff_2 the worst drop lies at x = 12.7 um, beside the row-term macros
+In signoff_7 the worst drop lies at x = 12.8 um, beside the row-term macros
 on the west edge (y = 271 um on VDD, 248 um on VSS), so the straps near
 x = 5 and x = 15 um matter most. Each macro counts 8.33 mW in this analysis,
 the 4.33 mW of its typical Liberty view and the 4 mW that the sign-off
@@ -152,7 +158,7 @@ a 50% duty cycle, and every flop in the block takes the rising edge.
 
 The port budgets below are counted from the block's mean clock arrival at its
 own registers (the register nearest that mean is the reference). These are
-sign-off's figures for signoff_2, after the ``clk`` or ``fab_clk`` pin:
+sign-off's figures for signoff_7, after the ``clk`` or ``fab_clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -162,23 +168,24 @@ sign-off's figures for signoff_2, after the ``clk`` or ``fab_clk`` pin:
      - TT
      - FF
    * - ``clk``, top's registers
-     - 590.8 ps
-     - 446.2 ps
-     - 365.6 ps
+     - 590.3 ps
+     - 445.8 ps
+     - 365.3 ps
    * - ``fab_clk``, top's registers
-     - 570.2 ps
-     - 430.3 ps
-     - 353.2 ps
+     - 570.7 ps
+     - 430.8 ps
+     - 353.6 ps
    * - ``clk`` inside the tile, mean register arrival from the tile's own
-       pin, as written beside the tile's views (signoff_2)
+       pin, as written beside the tile's views (signoff_7)
      - 269.5 ps
      - 194.4 ps
      - 151.3 ps
 
-Sign-off takes the reference register at each corner. For ``clk`` it lies
-on the mean at every corner. No fabric register is clocked that near the
-mean of ``fab_clk`` at SS and TT, so there its reference is 8.3 ps early at
-SS (561.8 ps) and 1.9 ps early at TT (428.4 ps).
+Sign-off takes the reference register at each corner. In signoff_2, for
+``clk`` it lay on the mean at every corner. No fabric register was clocked
+that near the mean of ``fab_clk`` at SS and TT, so there its reference was
+8.3 ps early at SS (561.8 ps) and 1.9 ps early at TT (428.4 ps). These
+offsets were not read again for signoff_7.
 
 ``make clock-tree-figures`` over both levels' netlists and SPEF gives the
 spread of the trees, as late arrivals with the 5% derate (signoff_7, final
@@ -230,10 +237,12 @@ databases of both levels). It runs at SS and FF only.
      - 352.2 / 373.2 / 400.1 ps
      - 47.9 ps
 
-The top's registers and the tiles' are clocked together. The top's are
-1.3 ps later at SS and 5.9 ps earlier at FF. In signoff_2 sign-off gives a
-skew of 94.1 ps among the top's own registers and 33.1 ps among the
-registers on port paths, against 47.15 ps, at the worst corner.
+The top's registers and the tiles' are clocked together on the mean. The
+top's are 0.9 ps later at SS and 6.2 ps earlier at FF. In signoff_7
+sign-off gives a skew of 121.2 ps among the top's own registers and 32.6 ps
+among the registers on port paths, against 47.15 ps, at the worst corner.
+The spread among the top's own registers has no limit. Its latest register
+is at 716.9 ps at SS, 82 ps after the mean.
 
 The chip's clock tree must give the following at the two pins:
 
@@ -241,8 +250,8 @@ The chip's clock tree must give the following at the two pins:
   the pin, which is what the block's timing assumes;
 * an arrival at the registers of the sequencer, the channel array and the
   fabric that talk to the block of about the block's mean arrival after the
-  pin (``clk`` 591 ps at SS, 446 ps at TT, 366 ps at FF, ``fab_clk`` 570,
-  430 and 353 ps in signoff_2), since any difference is taken from or added
+  pin (``clk`` 590 ps at SS, 446 ps at TT, 365 ps at FF, ``fab_clk`` 571,
+  431 and 354 ps in signoff_7), since any difference is taken from or added
   to the budgets outside the block;
 * jitter within the uncertainty that the block's constraints already carry
   (28 ps setup and 8 ps hold on ``clk``, 60 and 8 ps on ``fab_clk``);
@@ -312,17 +321,18 @@ receiver may need no hold time beyond the clock edge at an output.
 
 Every sequencer and flag port goes straight to or from a register near its
 edge, so the block's own share is a clock-to-output or a setup time plus the
-wire to the pin. At the ports, sign-off of signoff_2 finds no miss at any
-corner. Setup is met at every port, by 6.1 ps at SS at the worst
-(``seq_mask[24]``, with other ``seq_mask`` and ``seq_ref`` inputs within
-6 ps of it), and the least at an output is 48.3 ps (``seq_error``). With
-the minimum delay of 0 in the table, hold is met by 4.6 ps at FF at the
-worst input (``seq_ref[11]``) and by 42.7 ps at the worst output
+wire to the pin. At the ports, sign-off of signoff_7 finds no miss at any
+corner. Setup is met at every port, by 4.0 ps at SS at the worst
+(``seq_mask[17]``, with ``seq_slot[1]`` at 5.3 ps and other ``seq_mask``
+inputs from 10.5 ps), and the least at an output is 47.4 ps
+(``seq_error``). With the minimum delay of 0 in the table, hold is met by
+8.3 ps at FF at the worst input among the ten worst hold paths of the
+report (``ahb_hwdata[1]``) and by 42.3 ps at the worst output
 (``flag_adv[962]``).
-Flat timing over both levels' netlists and SPEF agrees (signoff_2). It
-gives setup +7.9 ps at SS at ``seq_mask[24]``, hold +1.9 ps at FF at the
-write enable of the plane store macro ``g_ram[3]`` (an estimate, as below),
-and +264.0 ps and +3.3 ps across the tile edges.
+Flat timing over both levels' netlists and SPEF agrees (signoff_7). It
+gives setup +4.1 ps at SS at ``seq_mask[17]``, hold +3.3 ps at FF at the
+scan link into ``tag_row_mask[18]_reg``, and +251.8 ps and +4.6 ps across
+the tile edges.
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -404,8 +414,8 @@ the chip can drive them from any clock or none. At power-up each must be held
 low for at least four cycles of its clock while the clocks run. A reset of one
 domain alone is allowed at any time, and the interface specification gives
 its effect on the other domain. Inside the block each reset net is bound to
-943 ps, and recovery at the synchronizers has 191 ps of slack at SS in
-signoff_2.
+943 ps, and recovery at the synchronizers has 192 ps of slack at SS in
+signoff_7.
 
 Scan
 ----
@@ -427,7 +437,7 @@ so none has a lockup latch. The scan flops have only an inverted output, so
 every flop inverts the data that it passes on. The flow writes each chain's
 order at placement (``scan_chains.txt`` of each level).
 
-.. csv-table:: Chain lengths (signoff_2)
+.. csv-table:: Chain lengths (signoff_7)
    :header: "Chains", "Clock", "Flops in tiles", "Flops in the top", "Total"
 
    "0, 2, 4, 6", ``clk``, "4 x 1,175", 389, "5,089"
@@ -439,7 +449,7 @@ order at placement (``scan_chains.txt`` of each level).
    17, ``fab_clk``, 0, 252, 252
 
 A full load of the longest chain takes 5,094 shift cycles, 50.9 us at
-100 MHz. In signoff_2 the project's scan shift simulation passed a pattern
+100 MHz. In signoff_7 the project's scan shift simulation passed a pattern
 through the 4 chains of the tile and all 18 chains of the top on the final
 databases, and the top's floorplan check traced the same chains in the
 layout (6,736 of the 6,748 flops chained).
@@ -460,9 +470,10 @@ figures rest on it and are estimates:
   (from ``u_plane_store.g_ram[3].u_ram.write_enable_reg``), the worst setup
   through a macro, +12.5 ps at SS from the read data of ``g_ram[3]`` to
   ``u_plane_read.group_overflow[1]_reg``, and the plan's 218 ps read
-  clock-to-output;
+  clock-to-output (these path figures were not read again for signoff_7,
+  whose sign-off met setup and hold at every path);
 * the macros' power, 4.33 mW each from the view at TT, and with it the
-  block's 405.1 mW in sign-off (signoff_2), the macros' 69.2 mW in the power
+  block's 405.2 mW in sign-off (signoff_7), the macros' 69.2 mW in the power
   figures and the IR drops above;
 * the pulse width and period checks on the read clocks.
 
@@ -473,17 +484,10 @@ source, and DRC and LVS of the block have not seen inside it.
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure and cause. The
-release's open items are the ones below, after signoff_2. The later run
-signoff_5 (not released) mended the clock pin at global route and ran the
-whole sign-off from a clean checkout in 4 h 4 min, and its top fails only
-hold at FF, by at most 1.05 ps on two scan links and the sequencer input
-``seq_mask[0]``; the README gives its figures. These
-are the items after signoff_2, whose sign-off of the top on its final
-database ran every check and was recorded. The tile is signed off (SIGNOFF
-PASS in signoff_2, as in signoff_1 and tile_eco_2). The hold miss at the
-sequencer inputs, the slew on other pins and the drop at the tiles' sustained
-power, open after signoff_1, are met in signoff_2.
+Every miss stands in ``signoff/pending`` with its figure and cause, and
+the README lists every open item. In signoff_7 sign-off passed at both
+levels and every project check passed. What remains open for the chip is
+below.
 
 .. list-table::
    :header-rows: 1
@@ -492,25 +496,27 @@ power, open after signoff_1, are met in signoff_2.
      - Figure
      - Run
      - Seen at the chip
-   * - top clock slew
-     - 106.8 ps at TT against 60 ps on 1 of 6,748 clock pins
-       (``col_en[5]_reg``), which the tree builder hung 85.6 um from the
-       leaf buffer of its gate's tree. Buffering such pins in the ECO upset
-       its hold repair (signoff_3, stopped), so the buffer is to go in at
-       global route, ahead of the repairs.
-     - signoff_2
-     - no
-   * - ``make signoff`` from a clean checkout
-     - SIGNOFF PASS at the tile and SIGNOFF FAIL at the top, where slack
-       and electrical failed only on pending rows left from their old misses
-       and the clock pin above is open. ``make -j signoff`` took 2 h 43 min
-       on a build whose tile flow had run before it (39 min, 3 h 22 min in
-       all), so no single run from a clean checkout has passed yet.
-     - signoff_2
+   * - release
+     - The top's ``signoff run --release`` on signoff_7's databases did not
+       finish, so no signed-off release has been cut. Release 1.0
+       (signoff_2) failed its release run at the top on one clock pin
+       (106.8 ps at TT), which global route now buffers.
+     - signoff_7, signoff_2
+     - yes: take views from a signed-off release
+   * - ``make signoff`` wall time
+     - 5 h 27 min against 5 hours, on a host where every stage ran 1.6 to
+       2.0 times slower than in signoff_6 (2 h 55 min, the same flow).
+     - signoff_7
      - no
    * - macro power in the static drop
      - 8.33 mW a macro where the specification counts 4 mW, because
        sign-off adds the locked 4 mW to the 4.33 mW of the macro's Liberty
        view. The top passes the drop all the same (1.57%).
-     - signoff_2
+     - signoff_7
      - in the IR share
+   * - drop between feed points
+     - The top's drop is analysed with every M9 strap held along its whole
+       length; the drop along the straps between the chip's feed points is
+       not in the figures (see Supply and IR drop).
+     - signoff_7
+     - yes: in the chip's IR budget

@@ -75,6 +75,7 @@ Open:
 - `make signoff` took 5 h 27 min in signoff_7 against the five hours
   allowed (2 h 55 min in signoff_6 with the same flow). Every stage ran 1.6
   to 2.0 times slower, which points at the host; the run was not repeated.
+  Listed in `signoff/pending`.
 - Sign-off feeds the top's M9 straps along their whole length. The plan
   models the chip's feed as several source points under each bump, and no
   bump map is given. `make ir-feed` writes a sign-off configuration that

@@ -3,7 +3,8 @@ Sign-off 7: SIGNOFF PASS at both levels again, from a clean checkout, in 5 h 27 
 
 ``make -j signoff release`` on commit ``7a95826`` in a clean clone with an
 empty build folder. The commit differs from signoff_6's ``9cc4b31`` only in
-run records and the README, so the flow, constraints and RTL are signoff_6's.
+run records, documents, ``runs/signoff.csv`` and two rows of
+``signoff/pending``, so the flow, constraints and RTL are signoff_6's.
 The run was meant to give the databases of release 1.1.
 
 .. code-block:: text

@@ -26,6 +26,7 @@ module rdu_ahb_regs
   input  logic [3:0]  started_sync,
   input  logic [3:0]  error_sync,
   input  logic [15:0] lines,
+  input  logic        lines_hold,
   input  logic        clear_ack_sync,
   output logic        fab_clear_req,
   output logic [3:0]  fab_clear_mask
@@ -144,7 +145,7 @@ module rdu_ahb_regs
       REGISTER_CTRL: ahb_hrdata = {31'b0, stream_enable};
       REGISTER_ERROR: ahb_hrdata = {23'b0, dropped, 4'b0, error_sync};
       REGISTER_STATUS: ahb_hrdata = {16'b0, started_sync, fab_full, ready_sync, current_sync};
-      REGISTER_LINES: ahb_hrdata = {16'b0, lines};
+      REGISTER_LINES: ahb_hrdata = lines_hold ? 32'b0 : {16'b0, lines};
       REGISTER_DROPS: ahb_hrdata = {16'b0, drops};
       default: ahb_hrdata = '0;
     endcase

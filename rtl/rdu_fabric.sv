@@ -50,6 +50,8 @@ module rdu_fabric (
   logic [15:0] lines_xor4;
   logic [15:0] lines_xor8;
   logic [15:0] lines;
+  logic [1:0]  lines_hold_pipe;
+  logic        lines_hold;
   logic        stream_enable;
   logic        drop_pulse;
 
@@ -126,6 +128,19 @@ module rdu_fabric (
   assign lines_xor8 = lines_xor4 ^ (lines_xor4 >> 4);
   assign lines = lines_xor8 ^ (lines_xor8 >> 8);
 
+  // line count hold
+  // A compute reset clears the Gray count in one step, so the synchronizer can
+  // take a mix of old and cleared bits at any edge from the first one after
+  // rst_n falls. Such a sample leaves the synchronizer one edge later, when the
+  // reset copy here is already low, so LINES reads 0 from then until two edges
+  // after that copy rises. The synchronizer holds the cleared count by then,
+  // as long as the clk period is shorter than the fab_clk period.
+  always_ff @(posedge fab_clk) begin
+    lines_hold_pipe <= {lines_hold_pipe[0], !compute_rst_sync_n};
+  end
+
+  assign lines_hold = !compute_rst_sync_n | (|lines_hold_pipe);
+
   // plane stream
   rdu_plane_writer u_writer (
     .fab_clk(fab_clk),
@@ -171,6 +186,7 @@ module rdu_fabric (
     .started_sync(started_sync),
     .error_sync(error_sync),
     .lines(lines),
+    .lines_hold(lines_hold),
     .clear_ack_sync(clear_ack_sync),
     .fab_clear_req(fab_clear_req),
     .fab_clear_mask(fab_clear_mask)

@@ -275,10 +275,14 @@ module rdu_slot_ctrl
   // synchronizer, and only while the synchronized request differs.
   assign error_clear = fab_clear_mask & {4{clear_request_seen != comp_clear_ack}};
 
+  // In reset the acknowledge follows the request rather than going to 0. The
+  // fabric keeps its request toggle through a compute reset, and an
+  // acknowledge cleared to 0 would answer a request already served, which
+  // would release a clear held back in the fabric into the running domain.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       comp_error <= '0;
-      comp_clear_ack <= 1'b0;
+      comp_clear_ack <= clear_request_seen;
       seq_error <= 1'b0;
     end else begin
       comp_error <= (comp_error & ~error_clear) | error_set;

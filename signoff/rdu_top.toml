@@ -135,7 +135,7 @@ reason = "both resets are asserted asynchronously and released through a synchro
 [[crossing]]
 scheme = "synchroniser"
 from = ["comp_armed_reg", "comp_clear_ack_reg", "comp_error[*]_reg", "comp_lines_gray[*]_reg", "fab_clear_req_reg", "fab_full[*]_reg", "fab_live_reg", "u_slot_ctrl.g_slot[*].g_used.u_state.current_reg", "u_slot_ctrl.g_slot[*].g_used.u_state.next_ready_reg", "u_slot_ctrl.g_slot[*].g_used.u_state.started_reg", "u_slot_ctrl.g_slot[*].g_used.u_state.taken_reg"]
-reason = "each is a level held for many cycles of the receiving clock and goes through a two-flop synchronizer there; the line count crosses in Gray code, one bit changing a line"
+reason = "each is a level held for many cycles of the receiving clock and goes through a two-flop synchronizer there; the line count crosses in Gray code, one bit changing a line, and its one-step clear in a compute reset is never read, because the fabric reads LINES as 0 from the edge after its copy of that reset falls, before any sample of the clear leaves the synchronizer, until two edges after the copy rises"
 
 [[crossing]]
 scheme = "qualified"

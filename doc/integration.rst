@@ -151,7 +151,9 @@ Clocks
      - plane stream, plane write, AHB-Lite
 
 The two clocks are asynchronous, so the chip needs no phase relation between
-them. Inside the block ``clk`` drives the tiles' own H-tree and the tree of
+them. In functional operation either clock may run below its stated
+frequency, provided the ``clk`` period stays shorter than the ``fab_clk``
+period. Inside the block ``clk`` drives the tiles' own H-tree and the tree of
 the top's registers and macro read clocks. ``fab_clk`` drives one tree for the
 fabric registers and the macro write clocks. The constraints give both clocks
 a 50% duty cycle, and every flop in the block takes the rising edge.

@@ -46,13 +46,16 @@ the channel between tile columns 1 and 2, ``fab_clk`` and ``fab_rst_n`` in the
 north-west corner with the other fabric ports, scan chains 4C to 4C + 3 over
 tile column C, and chains 16 and 17 in the north-west corner.
 
-The two clocks are asynchronous to each other. At power-up both resets must be
-held low for at least 4 cycles of their clock while the clocks run. Each reset
-is taken into its own
-domain by a synchronizer, so the logic behind a reset stays in reset for a few
-cycles after the reset pin rises. A port never accepts a transfer while the
-logic behind it is in reset: ``seq_accept``, ``plane_tready`` and
-``ahb_hreadyout`` are low for that time.
+The two clocks are asynchronous to each other. In functional operation either
+clock may run below its stated frequency, provided the ``clk`` period stays
+shorter than the ``fab_clk`` period. At power-up both resets must be held low
+for at least 4 cycles of their clock while the clocks run. Each reset is taken
+into its own domain by a synchronizer, so the logic behind a reset stays in
+reset for a few cycles after the reset pin rises. A port never accepts a
+transfer while the logic behind it is in reset: ``seq_accept``,
+``plane_tready`` and ``ahb_hreadyout`` are low for that time. ``plane_tready``
+is also 0 while ``rst_n`` is low, from 3 ``fab_clk`` cycles after it falls
+until the fabric has seen it rise, at power-up too.
 
 The reset also takes effect a fixed time after the pin falls, so that every
 register of a domain enters reset at the same edge: the registers take their
@@ -180,7 +183,7 @@ where the table below says it is ignored. Cases outside normal operation:
      - The zone stays 15, ``seq_ref`` is taken, the slot steps. Sets
        ``ERROR.ZONE``.
    * - Slot number not below ``SLOTS`` (only when ``SLOTS`` = 3)
-     - Ignored, no flags. Sets ``ERROR.COMMAND``.
+     - Ignored, no flags. Sets ``ERROR.COMMAND`` only, also for a line start.
    * - A row term plus the reference term does not fit in signed 16 bits, for
        an enabled row of a step or zone advance
      - The wrapped 16-bit sum is used. Sets ``ERROR.REFERENCE``.
@@ -302,14 +305,17 @@ After that, a new packet for the slot is written as soon as the handshake
 between the domains has completed, within 8 ``fab_clk`` cycles plus 8 ``clk``
 cycles.
 
-The stream is served in order. A packet whose slot still has a complete packet
-waiting is held at its first beat, and the packets behind it wait too;
+The stream is served in order. A packet starts when its first beat leaves the
+four-beat input buffer to be written. A packet whose slot still has a complete
+packet waiting is held at its first beat, and the packets behind it wait too.
 ``plane_tready`` falls when the input buffer is full. ``CTRL.STREAM_ENABLE`` = 0
 holds the next packet likewise, and a packet in progress completes.
 
-A packet is dropped, counted in ``DROPS`` and flagged in ``ERROR.DROPPED`` when
-``plane_tlast`` comes on a beat other than beat 255, or when ``plane_tdest``
-changes within the packet. Its beats are taken and discarded up to and including
+A packet is dropped when ``plane_tlast`` comes on a beat other than beat 255, or
+when ``plane_tdest`` changes within the packet. The drop is counted in ``DROPS``
+and flagged in ``ERROR.DROPPED`` when the beat that shows it leaves the input
+buffer (an early ``plane_tlast``, beat 255 without it, or a changed
+``plane_tdest``). Its beats are taken and discarded up to and including
 its ``plane_tlast``, so a packet without ``plane_tlast`` on beat 255 runs on to
 the next ``plane_tlast``. A dropped packet does not make the slot ready. It may
 have overwritten part of the buffer that the slot is not reading, which the next
@@ -378,10 +384,15 @@ cycles after ``fab_rst_n`` rises. The address phase is still taken in that
 time, because another slave's data phase can end it: a transfer addressed in the
 first cycle after ``fab_rst_n`` rises is held in its data phase until the logic
 is out of reset (at most 6 ``fab_clk`` cycles) and then completes normally.
+This holds once the reset has taken effect. After a pulse shorter than 3
+``fab_clk`` cycles, a transfer answered before then is lost with the rest of
+the state.
 While ``fab_rst_n`` is 0 the bus must be idle, as AHB requires of its masters.
 
 Registers
 ~~~~~~~~~
+
+Bits that the tables do not list read 0.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +411,7 @@ Registers
      - ``CTRL``
      - RW
      - 0x0000_0001
-     - Bit 0 ``STREAM_ENABLE``. Other bits read 0.
+     - Bit 0 ``STREAM_ENABLE``.
    * - 0x08
      - ``ERROR``
      - W1C
@@ -475,10 +486,25 @@ Registers
      - compute
      - the slot has started a line since reset
 
-Compute-side bits reach the registers through two-flop synchronizers, so they
-show a change on ``clk`` after at most 3 ``fab_clk`` cycles. ``LINES`` is
-Gray-coded before it crosses, so a read never returns a value that the counter
-did not hold. Writing 1 to a compute-side ``ERROR`` bit clears it in the compute
+For a command presented in cycle 0, its ``ERROR`` bit is set at the end of
+cycle 1 (``ERROR.REFERENCE`` at the end of cycle 5) and ``seq_error`` one cycle
+later. ``CURRENT`` and ``STARTED`` change at the end of cycle 1, and ``LINES``
+at the end of cycle 2. Compute-side bits reach the registers through two-flop
+synchronizers, and the read data is driven in the data phase from their second
+stage, so a read returns the value that the bit had between 3 and 1
+``fab_clk`` cycles before its data phase ends. ``READY`` is taken one ``clk``
+cycle ahead of the ``seq_ready`` port, and because the ``clk`` period is
+shorter than the ``fab_clk`` period this holds for it against ``seq_ready``
+too.
+
+``LINES`` is Gray-coded before it crosses. A compute reset clears the count in
+one step, so ``LINES`` reads 0 from 3 ``fab_clk`` cycles after ``rst_n`` falls,
+when the fabric sees the compute reset, until 2 ``fab_clk`` cycles after the
+fabric has seen ``rst_n`` rise, which is at most 6 ``fab_clk`` cycles after the
+rise. This keeps a read from returning a value that the counter did not hold,
+and it relies on the ``clk`` period being shorter than the ``fab_clk`` period.
+
+Writing 1 to a compute-side ``ERROR`` bit clears it in the compute
 domain within 4 ``fab_clk`` cycles, and a read shows the clear within 8
 ``fab_clk`` cycles of the write; reads in between may still return 1. A set in
 the same ``clk`` cycle as the clear wins, and so does any set after it.
@@ -501,25 +527,34 @@ A reset of one domain alone has these effects.
    * - ``rst_n`` pulse, ``fab_rst_n`` high
      - Every slot returns to not started, buffer 0, zone 1, reference 0,
        masks all ones. Errors, ``LINES``, ``seq_ready`` and ``flag_valid``
-       clear. Commands in flight are lost.
+       clear. Commands in flight are lost. An ``ERROR`` clear written while
+       ``rst_n`` is low, or still crossing when the compute side enters reset,
+       clears nothing, because the reset has already cleared the bits, and it
+       neither holds back nor delays a later clear. A set after the reset is
+       kept until software clears it. A clear written in the last cycles of the
+       reset may take effect just after it, within the clear bounds given under
+       Registers.
      - Sees the compute reset, even a pulse much shorter than one ``fab_clk``
-       period. The packet in progress,
-       or one that starts within 3 ``fab_clk`` cycles after ``rst_n`` falls, is
-       dropped up to its ``plane_tlast`` and counted. Complete packets that were
-       waiting are discarded without a count. New packets are written once the
-       compute side is out of reset and has answered the fabric (within 8
-       ``fab_clk`` cycles plus 20 ``clk`` cycles of ``rst_n`` rising).
-       ``plane_tready`` falls within 3 ``fab_clk`` cycles after ``rst_n``
-       falls and stays 0 until the fabric has seen the compute reset end. Beats
-       taken in those cycles belong to the dropped packet or wait in the input
-       buffer.
+       period. The packet being written when the fabric sees the reset, 3
+       ``fab_clk`` cycles after ``rst_n`` falls, is dropped up to its
+       ``plane_tlast`` and counted. A packet complete by then is discarded
+       without a count, and one not yet started is written after the reset.
+       New packets are written once the compute side is out of reset and has
+       answered the fabric (within 8 ``fab_clk`` cycles plus 20 ``clk`` cycles
+       of ``rst_n`` rising). Beats taken before ``plane_tready`` falls belong to
+       the dropped packet or wait in the input buffer.
    * - ``fab_rst_n`` pulse, ``rst_n`` high
      - Each slot keeps its current buffer and its running line, which goes on.
-       ``seq_ready`` and any complete packet that was not yet taken are lost:
-       each slot needs a new packet before its next line start.
+       ``seq_ready`` falls, and a complete packet not yet taken is lost, within
+       3 ``fab_clk`` cycles plus 4 ``clk`` cycles after ``fab_rst_n`` falls. A
+       line start before then may still take that packet whole. After that,
+       each slot needs a new packet before its next line start. An ``ERROR``
+       clear still crossing may be lost.
      - ``CTRL``, ``DROPS``, ``ERROR.DROPPED`` and the input buffer reset; a
        packet in progress is lost without a count. ``plane_tready`` and
-       ``ahb_hreadyout`` are 0 until the logic is out of reset.
+       ``ahb_hreadyout`` are 0 until the logic is out of reset. New packets
+       are written within 8 ``fab_clk`` cycles plus 20 ``clk`` cycles of
+       ``fab_rst_n`` rising.
 
 The compute side takes a packet as ready only after it has seen the fabric side
 answer its own reset, so a line can never start on a buffer that the fabric
@@ -553,13 +588,13 @@ Ordering where requests meet
    * - Two slots' commands in consecutive cycles
      - Independent; the order is that of the commands.
    * - An AHB write to ``CTRL`` and a packet start
-     - A packet that has not started when the write's data phase ends sees the
-       new value.
+     - A packet whose first beat leaves the input buffer after the write's
+       data phase ends sees the new value.
 
 Parameters
 ----------
 
 ``SLOTS``, the number of beam slots per element, is 4 and may be set to 3 in the
-project's package. The ports keep their widths. With 3 slots, slot 3 commands,
-mask writes and packets are ignored (commands set ``ERROR.COMMAND``; packets for
-slot 3 are dropped and counted).
+project's package. The ports keep their widths. With 3 slots, mask writes for
+slot 3 are ignored, commands for it are handled as the cases under Commands
+give, and packets for it are dropped and counted.

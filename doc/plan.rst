@@ -121,7 +121,7 @@ drives ``flag_adv``, ``flag_slot`` and ``flag_valid``. The tag comes from the
 top's own copy of the pipeline.
 
 **Plane stream and AHB-Lite.** On ``fab_clk``. ``plane_tready`` comes from a
-register in front of a small input buffer, so it does not depend on
+register in front of a four-beat input buffer, so it does not depend on
 ``plane_tdest`` through logic. The AHB-Lite slave answers with zero wait states
 once out of reset and holds ``ahb_hreadyout`` low while the fabric logic is in
 reset. Its address-phase registers take no reset, so a transfer whose address
@@ -196,6 +196,16 @@ some bits of a register and not others (for example the buffer bit of a plane
 store write address but not its plane bits). The tiles get the compute reset
 through a register per tile, and ``seq_accept`` rises only once every tile is out
 of reset.
+
+In ``func`` either clock may run with a longer period than the table gives,
+provided the ``clk`` period stays shorter than the ``fab_clk`` period. Slot
+control must leave its reset before the fabric's live flag reaches it, or it
+never sees the flag low and takes no packet as ready. After ``rst_n`` rises,
+slot control is out of reset after 4 ``clk`` edges, and ``fab_live`` rises
+after 5 ``fab_clk`` edges and reaches slot control 2 ``clk`` edges later, so 3
+``clk`` periods must be shorter than 4 ``fab_clk`` periods. Once each
+synchronizer may take an extra edge, 4 ``clk`` periods must be shorter than 4
+``fab_clk`` periods, which is the rule above.
 
 Crossings between the domains are the buffer handshake bits, the fabric's live
 flag and the compute side's armed flag, the error clear request and its

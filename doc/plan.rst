@@ -572,8 +572,11 @@ keeping its flops and its ports (see Clock trees).
 RTL freeze
 ----------
 
-The RTL is frozen at its state of commit ``68e48bd``, which the first full
-pass to GDS at both levels was built from; ``rtl/`` has not changed since.
+The RTL was frozen at its state of commit ``68e48bd``, which the first full
+pass to GDS at both levels was built from. It has changed once since, at
+commit ``a4b9fbf``, in the top's crossings between the domains: the ERROR clear
+acknowledge in a compute reset and the ``LINES`` hold (run record signoff_8).
+The tile's RTL is unchanged.
 Coverage at both levels runs in CI from the freeze on. A later change to the
 RTL needs a reason from a report, a review finding or a failing test, and is
 recorded with that reason in ``runs/``.

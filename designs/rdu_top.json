@@ -66,6 +66,7 @@
       "+test=ahb",
       "+test=compute_reset",
       "+test=fabric_reset",
+      "+test=clear_reset",
       "+test=random +seed=1"
     ]
   },

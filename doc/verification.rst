@@ -57,12 +57,20 @@ Runs
    * - ``fabric_reset``
      - ``fab_rst_n`` alone at each handshake phase, and AHB transfers addressed
        in the first cycle after it rises (R4, R6, S4).
+   * - ``clear_reset``
+     - ``ERROR.COMMAND`` set and cleared, then ``rst_n`` alone with an
+       ``ERROR`` clear written while it is low and a reserved command in the
+       first cycle of ``seq_accept``. The set must stand, in ``seq_error``
+       and in back-to-back ``ERROR`` reads, for 90 cycles until software
+       clears it. Run after an odd and after an even number of earlier
+       clears, with the write early and late in the reset.
    * - ``random +seed=1``
      - Random commands, masks, references, packets and register accesses.
 
-The nine runs take about 27 s of simulation together. Sign-off's bench check
-ran them on the RTL and the netlists of both levels in signoff_6 (commit
-``9cc4b31``), and every run ended in BENCH PASS; CI runs them on the RTL. Open items of every kind, the bench's included, are
+The ten runs take about 28 s of simulation together. Sign-off's bench check
+ran the first nine on the RTL and the netlists of both levels in signoff_6
+(commit ``9cc4b31``), and every run ended in BENCH PASS. ``clear_reset`` has
+been run on the RTL only. CI runs them all on the RTL. Open items of every kind, the bench's included, are
 listed in ``signoff/pending``; it names no miss of the bench.
 
 The design's own assertions (handshake, tag and bus invariants in the RTL)

@@ -10,6 +10,7 @@ module rdu_tb;
   localparam int ACCEPT_FALL_CYCLES = 4;
   localparam int ACCEPT_RISE_CYCLES = 16;
   localparam int RESOLVE_CYCLES = 3;
+  localparam int SET_CYCLES = 12;
   localparam int CHECK_LAG = 4;
   localparam int HELD_BEATS = 16;
   localparam int STALL_LIMIT = 6;
@@ -217,9 +218,10 @@ module rdu_tb;
   int commands_taken = 0;
   int flag_sets = 0;
 
-  // cycles where sets come every cycle
+  // cycles where ERROR.COMMAND must stay set
   int error_high_from = 0;
   int error_high_to = -1;
+  string error_high_cause = "a set came every cycle";
 
   // plane stream source
   stream_packet stream_queue [$];
@@ -543,7 +545,7 @@ module rdu_tb;
       fail($sformatf("seq_error = %0d in cycle %0d, model ERROR = 0x%0h", observed[m].error, m, model.error));
     end
     if (m >= error_high_from && m <= error_high_to && !observed[m].error) begin
-      fail($sformatf("seq_error low in cycle %0d while a set came every cycle", m));
+      fail($sformatf("seq_error low in cycle %0d while %s", m, error_high_cause));
     end
   endfunction
 
@@ -601,9 +603,9 @@ module rdu_tb;
           if (!error_bit[b].possible(v[b], synced_from, upto)) fail($sformatf("%s, ERROR bit %0d model 0x%0h", where, b, model.error_register()));
         end
         if (!dropped_bit.possible(v[ERROR_DROPPED], read.address_time + 0.001, upto)) fail($sformatf("%s, ERROR.DROPPED model %0d", where, model.dropped));
-        if (error_high_to > 0 && read.address_time >= clk_edge[error_high_from]
+        if (error_high_to > 0 && error_high_from <= current_cycle() && read.address_time >= clk_edge[error_high_from]
             && (current_cycle() < error_high_to || upto <= clk_edge[error_high_to]) && !v[ERROR_COMMAND]) begin
-          fail($sformatf("%s, ERROR.COMMAND low while a set came every cycle", where));
+          fail($sformatf("%s, ERROR.COMMAND low while %s", where, error_high_cause));
         end
       end
       ADDR_STATUS: begin
@@ -1692,6 +1694,62 @@ module rdu_tb;
     finish_run();
   endtask
 
+  // ERROR clears written while rst_n is low
+  int clears_written = 0;
+
+  task automatic clear_error_command();
+    ahb_write(ADDR_ERROR, 32'h1);
+    clears_written++;
+    repeat (10) @(posedge fab_clk);
+  endtask
+
+  // The count of clears before the reset is brought to an odd or an even
+  // number, because a handshake between the domains can keep state that a
+  // reset of one side leaves alone. The set in the first cycle of seq_accept
+  // comes after the clear written in reset has had its 4 fab_clk cycles, so
+  // it must stay until software clears it.
+  task automatic clear_across_reset(bit odd_clears, int write_cycles, int rise_cycles);
+    seq_item item;
+
+    reserved_command(0);
+    settle();
+    do clear_error_command(); while (clears_written % 2 != odd_clears);
+    ahb_read(ADDR_ERROR);
+
+    // clear written in reset, reserved command held for the rise
+    compute_reset_begin();
+    repeat (write_cycles) @(posedge fab_clk);
+    ahb_write(ADDR_ERROR, 32'h1);
+    clears_written++;
+    item = command_item(0, OP_RESERVED, 16'h0);
+    item.tag = 1;
+    tagged_first = -1;
+    issue(item);
+    repeat (rise_cycles) @(posedge fab_clk);
+    compute_reset_end();
+    wait_accept();
+    while (tagged_first < 0) @(posedge clk);
+
+    // ERROR.COMMAND held for 40 fab_clk cycles
+    error_high_cause = "no clear was written after the set";
+    error_high_from = tagged_first + 1 + SET_CYCLES;
+    error_high_to = error_high_from + 90;
+    while (current_cycle() <= error_high_to + CHECK_LAG) ahb_read(ADDR_ERROR);
+    error_high_to = -1;
+
+    clear_error_command();
+    ahb_read(ADDR_ERROR);
+  endtask
+
+  task automatic test_clear_reset();
+    start_run();
+    clear_across_reset(1, 6, 5);
+    clear_across_reset(0, 6, 5);
+    clear_across_reset(1, 12, 0);
+    clear_across_reset(0, 12, 0);
+    finish_run();
+  endtask
+
   // random traffic
   bit random_done = 0;
 
@@ -1797,7 +1855,7 @@ module rdu_tb;
     clk_period = period_ns;
     fab_phase = 0.1 + 0.1 * (seed % 9);
 
-    set_late = 12 * clk_period;
+    set_late = SET_CYCLES * clk_period;
     ready_rise_late = 7 * FAB_PERIOD + 12 * clk_period;
     synced_lag = 3 * FAB_PERIOD + clk_period;
 
@@ -1847,6 +1905,7 @@ module rdu_tb;
       "ahb": test_ahb();
       "compute_reset": test_compute_reset();
       "fabric_reset": test_fabric_reset();
+      "clear_reset": test_clear_reset();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -122,9 +122,48 @@ drives a gate directly. Both run in CI.
 ``make checks`` runs the others, and ``make checks-bad`` shows each failing on
 its bad input: the clock-gated share of flops over both levels, the SLVT share
 of cells, the tile's utilization and the channel widths, a four-state reset
-simulation of the RTL in Icarus (no control output unknown after reset), and a
-scan shift simulation through the four chains of the placed tile. They read
-what is in the build and build nothing.
+simulation of the RTL in Icarus (no control output unknown after reset),
+``LINES`` reads through compute resets (below), and a scan shift simulation
+through the four chains of the placed tile. They read what is in the build
+and build nothing.
+
+``check-lines-capture`` holds the RTL to the rule that a ``LINES`` read never
+returns a count that the counter did not hold. A two-state simulation changes
+every bit of the Gray count at the same instant, so the testbench
+(``tests/sim/rdu_lines_capture_tb.sv``, in Verilator) models the crossing.
+Whenever ``comp_lines_gray`` changes less than 943 ps (the max delay of the
+crossing) before a ``fab_clk`` edge, the first stage of the fabric's line
+count synchronizer (``u_fabric.u_sync_lines.stage1``) is given a mixture of
+the old and new bits just after that edge. Each trial brings ``LINES`` to 5
+with five packets and line starts, and then lets ``rst_n`` fall so that the
+count's reset from 0111 to 0000 lands at a chosen time before a ``fab_clk``
+edge. ``LINES`` is read back to back throughout, and every read must return 5
+or 0 across the reset and a value that the counter held otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trials
+     - Reset of the count
+     - ``rst_n``
+   * - 24, in three rounds of eight
+     - 0.05 to 0.88 ns before a ``fab_clk`` edge, each round taking all eight
+       mixtures of the three changed bits
+     - low for 0.3, 1.5 or 30 ns, falling at points spread over the
+       ``fab_clk`` period
+   * - 1
+     - 0.06 ns before the first ``fab_clk`` edge after the fall, mixture 0101
+     - falls just after a ``fab_clk`` edge, low for 0.3 ns
+   * - 2
+     - 1.2 and 1.75 ns before a ``fab_clk`` edge, outside the window
+     - low for 1.5 and 30 ns
+
+The check also fails when no capture mixed two or more bits, since it would
+then have tested nothing. It takes about a minute, nearly all of it the Verilator
+build on one thread. Its bad input, in ``tests/cases/check_lines_capture``,
+reads ``LINES`` straight from the synchronizer without the hold that covers a
+compute reset, and the check fails on it with 19 reads (one for each mixture
+that is neither 0111 nor 0000).
 
 Four more read both levels' final netlists or databases. ``make signoff``
 runs them on the final ones beside the top's sign-off:

@@ -18,10 +18,12 @@ SCAN_TILE_DB ?= $(BUILD)/rdu_tile/3_place.odb
 SCAN_TILE_CHAINS ?= $(BUILD)/rdu_tile/scan_chains.txt
 
 .PHONY: checks checks-bad check-gating check-gating-bad check-slvt check-slvt-bad check-utilization \
-  check-utilization-bad check-reset-x check-reset-x-bad check-scan-tile check-scan-tile-bad
+  check-utilization-bad check-reset-x check-reset-x-bad check-lines-capture check-lines-capture-bad \
+  check-scan-tile check-scan-tile-bad
 
-checks: check-gating check-slvt check-utilization check-reset-x check-scan-tile
-checks-bad: check-gating-bad check-slvt-bad check-utilization-bad check-reset-x-bad check-scan-tile-bad
+checks: check-gating check-slvt check-utilization check-reset-x check-lines-capture check-scan-tile
+checks-bad: check-gating-bad check-slvt-bad check-utilization-bad check-reset-x-bad check-lines-capture-bad \
+  check-scan-tile-bad
 
 # Clock-gated share of flops
 check-gating:
@@ -106,6 +108,19 @@ check-reset-x-bad:
 	grep -q '^unknown seq_error' $(CHECKS_DIR)/reset_x_bad.log
 	grep -q '^reset-x check: FAIL' $(CHECKS_DIR)/reset_x_bad.log
 	@echo "the reset check fails on the RTL without the reset, as it must"
+
+# LINES reads through compute resets, with part of the line count's reset taken
+check-lines-capture:
+	scripts/check_lines_capture.sh $(CHECKS_DIR)/lines_capture
+
+# LINES read straight from the synchronizer must return counts never held.
+check-lines-capture-bad:
+	scripts/check_lines_capture.sh $(CHECKS_DIR)/lines_capture_bad tests/cases/check_lines_capture/lines_read_without_hold.patch \
+	  > $(CHECKS_DIR)/lines_capture_bad.log; test $$? -eq 1
+	cat $(CHECKS_DIR)/lines_capture_bad.log
+	grep -q '^LINES read ' $(CHECKS_DIR)/lines_capture_bad.log
+	grep -q '^lines-capture check: FAIL ([0-9]* reads)$$' $(CHECKS_DIR)/lines_capture_bad.log
+	@echo "the LINES capture check fails on the RTL without the hold, as it must"
 
 # Scan shift through the tile's chains
 check-scan-tile:

@@ -602,6 +602,35 @@ proc clock_tree_instances {port} {
   return $instances
 }
 
+# A tree node over the tile array whose loads do not share one channel would
+# need a clock wire across a tile, and the clock layers have no track across a
+# tile in the direction of its row. The router then cannot leave the net's box
+# for the detour (GRT-0183 in signoff_8). Such a node goes to the band beside
+# the nearest edge of the array, along which its wires can run, and reaches
+# channel loads up their channel.
+proc array_side_point {x y loads} {
+  global array_x0 array_y0 array_x1 array_y1 band_north_offset band_west_offset
+  # loads closer together in x than this share one column channel (8 um wide)
+  set channel_load_span 12.0
+  if {$x <= $array_x0 || $x >= $array_x1 || $y <= $array_y0 || $y >= $array_y1} {
+    return [list $x $y]
+  }
+  set load_xs [lmap iterm $loads {ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]}]
+  if {[tcl::mathfunc::max {*}$load_xs] - [tcl::mathfunc::min {*}$load_xs] <= $channel_load_span} {
+    return [list $x $y]
+  }
+  puts [format "clock: tree node at (%.1f, %.1f) over the array moved to its band" $x $y]
+  set west [expr {$x - $array_x0}]
+  set south [expr {$y - $array_y0}]
+  set north [expr {$array_y1 - $y}]
+  if {$west <= $south && $west <= $north} {
+    return [list [expr {$array_x0 - $band_west_offset}] $y]
+  } elseif {$south <= $north} {
+    return [list $x [expr {$array_y0 / 2.0}]]
+  }
+  return [list $x [expr {$array_y1 + $band_north_offset}]]
+}
+
 proc recentre_clock_buffers {} {
   set block [ord::get_db_block]
   # Only the clk trees move. On fab_clk the builder balanced the registers
@@ -671,6 +700,7 @@ proc recentre_clock_buffers {} {
       continue
     }
     lassign [centroid $loads] x y
+    lassign [array_side_point $x $y $loads] x y
     foreach cell [concat [list $inst] $dummies] {
       set master [$cell getMaster]
       $cell setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]

@@ -11,10 +11,14 @@ macros. What each port does is in the interface specification (Interface of
 rdu_top). This page gives what the chip needs to place, feed, clock, time and
 test the block.
 
-Both levels are signed off. The figures on this page come from run
-signoff_7, one ``make signoff`` from a clean checkout of commit ``7a95826``,
-on the final databases after the timing ECO of both levels, unless another
-run is named. Its sign-off gave SIGNOFF PASS at ``rdu_tile`` and at
+The current RTL is signed off at the tile and not at the top. The top's
+crossings between the clock domains changed at commit ``a4b9fbf`` (the ERROR
+clear acknowledge in a compute reset and the ``LINES`` hold), and the top's
+flow on that RTL has not been finished (run signoff_8). Its ports, pins,
+outline, supply and clocks are unchanged. The figures on this page come from
+run signoff_7, one ``make signoff`` from a clean checkout of commit
+``7a95826``, the RTL before that change, on the final databases after the
+timing ECO of both levels, unless another run is named. Its sign-off gave SIGNOFF PASS at ``rdu_tile`` and at
 ``rdu_top``, setup +4.0 ps at SS and hold +3.3 ps at FF at the top. The
 tile's release run passed on those databases, and the top's did not finish,
 so the last release is still release 1.0 (signoff_2, not signed off; see the
@@ -498,6 +502,12 @@ below.
      - Figure
      - Run
      - Seen at the chip
+   * - top on the current RTL
+     - The top's flow on the mended RTL was stopped in detailed routing
+       (global route without overflow, -19.3 ps setup and -13.1 ps hold
+       left for the ECO), so it has not been signed off; the tile has.
+     - signoff_8
+     - yes: the signed-off views are of the RTL before the mend
    * - release
      - The top's ``signoff run --release`` on signoff_7's databases did not
        finish, so no signed-off release has been cut. Release 1.0

@@ -68,3 +68,6 @@ signoff_6,rdu_top,eco_vt,6.4,0.0,4.3,0,0,4751.1,,9cc4b31 make signoff from a cle
 signoff_7,rdu_tile,eco,16.4,0.0,4.9,0,0,7991.8,,7a95826 make signoff from a clean checkout: tile SIGNOFF PASS 27 as in signoff_6; --release PASS 28
 signoff_7,rdu_top,global_route,-9.2,,-55.6,0,,,,522 hold buffers; 8 far clock pins buffered; balance target 683.6 ps at SS; -8.1 ps hold left on 47 endpoints
 signoff_7,rdu_top,eco_vt,4.0,0.0,3.3,0,0,,,7a95826 make signoff from a clean checkout (5:27:28 wall on a slower host): SIGNOFF PASS at both levels; ECO 429 hold buffers; Vt pass 0 swaps; every project check passed; flat timing +4.1 ps SS / +3.3 ps FF; clock slew 46.0 ps; port skew 32.6 ps; IR 1.57%; top --release not finished
+signoff_8,rdu_tile,eco,16.4,0.0,4.9,0,0,7991.8,,tile flow at 813b5f7 (RTL of the tile unchanged by a4b9fbf); make -j signoff at 7e7de7a and 86bd91b reused it by its stamps: SIGNOFF PASS 27 both times; recording unchanged
+signoff_8,rdu_top,global_route,,,,3470,,,,7e7de7a attempt 1: GRT-0183 heap underflow on clock net9025 across tile r3c1 after 50 congestion iterations; overflow 3470 at iteration 0 (diagnosis session); top not built
+signoff_8,rdu_top,global_route,-19.3,-34.6,-13.1,0,,,,86bd91b attempt 2: 8 tree nodes kept off the array; no overflow; 2418 hold buffers (45 endpoints left); balance target 686.5 ps; detailed route unfinished when stopped

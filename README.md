@@ -20,28 +20,37 @@ clocks, budgets, resets and scan, `doc/flag_pins.rst` the flag pin order and
 
 ## Status
 
-**Both levels are signed off.** Run signoff_7, one `make -j signoff` from a
-clean checkout of commit `7a95826` with an empty build folder, gave SIGNOFF
-PASS at `rdu_tile` (27 checks) and at `rdu_top` (29 checks), and every
-project check passed (flat timing, scan shift, four-state reset, gating and
-SLVT shares, utilization and channels, clock tree figures, power ratios with
-every pin annotated). It took 5 h 27 min, over the five hours that the
-target allows, where signoff_6 (commit `9cc4b31`, the same flow) took 2 h
-55 min with the same results; every stage of signoff_7 ran 1.6 to 2.0 times
-slower, the single-threaded checks too. The RTL is the one frozen at commit
-`68e48bd` (see RTL freeze in `doc/plan.rst`). Release 1.0 (below) is still
-the last release: the tile's `signoff run --release` passed on signoff_7's
-databases, and the top's was not finished.
+**The RTL at this commit is not signed off.** Commit `a4b9fbf` mended two
+faults of the top's crossings between the clock domains that a compute
+reset alone showed (an ERROR clear written during the reset cleared an
+error set after it, and a `LINES` read could return a count mixed from the
+count's reset). The tile's RTL did not change. Run signoff_8 took the mend
+through `make -j signoff` (record `runs/signoff_8.rst`): the tile gave
+SIGNOFF PASS with 27 checks, the same figures as signoff_7, and the top's
+flow did not finish. Its first attempt stopped in global route on a clock
+net that crossed a tile, which commit `86bd91b` mended in the clock tree,
+and the second reached detailed routing with no overflow and was stopped
+there. The top, the project's checks on the final databases and the top's
+netlist simulations have therefore not been run on the mended RTL. The bench
+(ten runs, with `clear_reset` new), coverage and mutants pass on it at
+both levels in CI, and `make check-lines-capture` passes.
+
+The last signed-off design is signoff_7: one `make -j signoff` from a clean
+checkout of commit `7a95826`, the RTL before the mend, gave SIGNOFF PASS at
+`rdu_tile` (27 checks) and `rdu_top` (29 checks), and every project check
+passed, in 5 h 27 min (2 h 55 min in signoff_6 with the same flow and
+results). Release 1.0 (below) is still the last release.
 
 Figures come from signoff_7 (commit `7a95826`, run record
-`runs/signoff_7.rst`) unless the table names another run.
+`runs/signoff_7.rst`, the RTL before the mend) unless the table names another
+run. The tile's figures hold for the current RTL too (signoff_8).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | element updates per cycle | at least 1,024 | 1,024 | bench `+test=workload` |
 | command to flags | at most 14 cycles, equal for all elements | 13, equal | bench `+test=workload` |
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, under 5 hours | PASS at both levels; 5 h 27 min (signoff_7), 2 h 55 min (signoff_6) | signoff_7, signoff_6 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; `--release` PASS, 28 checks | signoff_7 |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, under 5 hours | RTL before the mend: PASS at both levels, 5 h 27 min (signoff_7), 2 h 55 min (signoff_6); mended RTL: tile PASS, top not finished (signoff_8) | signoff_7, signoff_6, signoff_8 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded (signoff_7 and signoff_8); `--release` PASS, 28 checks (signoff_7) | signoff_7, signoff_8 |
 | tile setup (SS) and hold, sign-off | 0 | +16.4 ps, +4.9 ps | signoff_7 |
 | tile cells, utilization | estimate 26,000; 52% | 22,958; 49.9% in the locked outline of 89.2 x 89.6 um | signoff_7 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | signoff_7 |
@@ -65,6 +74,17 @@ top's lines and 99.3% of its branches (sign-off's coverage check, in CI).
 
 Open:
 
+- The mended RTL (commit `a4b9fbf`) is signed off at the tile but not at the
+  top: signoff_8's top flow was stopped in detailed routing, so neither the
+  top's sign-off nor the project's checks on its final databases have run.
+  Its global route needed 2,418 hold buffers and left -19.3 ps setup and
+  -13.1 ps hold for the ECO and the Vt pass (see `runs/signoff_8.rst`).
+  Listed in `signoff/pending`.
+- A `fab_rst_n` pulse while an ERROR clear is crossing returns the clear
+  mask to 0 while slot control may be taking it, so the bit being cleared
+  can go metastable for a cycle and settle either way. The interface
+  specification allows the clear to be lost then; no simulation shows the
+  metastability.
 - No release has been cut from signoff_6 or signoff_7. On signoff_7's
   databases the tile's `signoff run --release` passed (28 checks) and the
   top's was started and stopped unfinished (its DRC alone takes about an
@@ -94,7 +114,8 @@ Open:
   signoff_6 with 2 Vt swaps after it, signoff_7, which matched signoff_6 up
   to global route, with none); signoff_5's kind was closed only in own
   sessions of the pass on its database (run record eco_vt_1), not by
-  sign-off.
+  sign-off. signoff_8, on the mended RTL and so on another netlist, placed
+  differently again, and its global route took 2,418 hold buffers.
 - The Vt pass can only swap cells; where no swap mends a miss it leaves it
   to sign-off. A buffer stage for such misses stopped on DRT-1231 in the
   detailed router and was dropped (eco_vt_1).
@@ -166,7 +187,8 @@ top-eco-gds`; at the top the ECO's reroute is followed by a pass of
 threshold-voltage swaps, `flow/top/eco_vt.tcl`, that moves no wire), signs off each level with `signoff run --record`, writes the
 hand-off views and runs the project's checks on the final databases:
 clock-gated and SLVT shares, utilization and channels, the top's floorplan
-targets, the four-state reset simulation, the reset synchronizer check, flat
+targets, the four-state reset simulation, the `LINES` capture simulation
+through compute resets, the reset synchronizer check, flat
 timing, clock tree figures, the scan shift simulations of both levels and the
 power figures. Its stages run in two lanes with fixed thread counts: the
 tile's flow (8 threads), then the tile's sign-off (5) beside the top's flow

@@ -503,9 +503,9 @@ below.
      - Run
      - Seen at the chip
    * - top on the current RTL
-     - The top's flow on the mended RTL was stopped in detailed routing
-       (global route without overflow, -19.3 ps setup and -13.1 ps hold
-       left for the ECO), so it has not been signed off; the tile has.
+     - The top's flow on the mended RTL was stopped in its timing ECO
+       (routed without violations, -51.4 ps setup on the ``seq_mask``
+       inputs before the ECO), so it has not been signed off; the tile has.
      - signoff_8
      - yes: the signed-off views are of the RTL before the mend
    * - release

@@ -71,3 +71,4 @@ signoff_7,rdu_top,eco_vt,4.0,0.0,3.3,0,0,,,7a95826 make signoff from a clean che
 signoff_8,rdu_tile,eco,16.4,0.0,4.9,0,0,7991.8,,tile flow at 813b5f7 (RTL of the tile unchanged by a4b9fbf); make -j signoff at 7e7de7a and 86bd91b reused it by its stamps: SIGNOFF PASS 27 both times; recording unchanged
 signoff_8,rdu_top,global_route,,,,3470,,,,7e7de7a attempt 1: GRT-0183 heap underflow on clock net9025 across tile r3c1 after 50 congestion iterations; overflow 3470 at iteration 0 (diagnosis session); top not built
 signoff_8,rdu_top,global_route,-19.3,-34.6,-13.1,0,,,,86bd91b attempt 2: 8 tree nodes kept off the array; no overflow; 2418 hold buffers (45 endpoints left); balance target 686.5 ps; detailed route unfinished when stopped
+signoff_8,rdu_top,final,-51.4,-1031.6,-19.4,0,0,,,86bd91b attempt 2: detailed route 0 violations; setup misses on seq_mask inputs behind global-route hold buffers; ECO (own session) +20.0/+10.0 ps with margins; run stopped in the ECO reroute

@@ -14,7 +14,7 @@ every input, and the clone was then brought to the commits below, so that
 
    attempt  commit    make -j signoff         result
    1        7e7de7a   08:51:00 to 09:20:35    tile SIGNOFF PASS (27); top flow failed in global route (GRT-0183)
-   2        86bd91b   09:33:07, running       tile SIGNOFF PASS (27, 09:33 to 10:04); top flow in detailed routing
+   2        86bd91b   09:33:07 to 13:05       tile SIGNOFF PASS (27, 09:33 to 10:04); top flow stopped in its ECO
 
 The tile is signoff_7's to the picosecond: setup +16.4 ps, hold +4.9 ps,
 20,398 endpoints, 14.889 mW, and the recording left ``runs/signoff.csv``
@@ -108,6 +108,25 @@ overflow (``runs/img/signoff_8_top_groute_congestion.png``).
 The hold repair is of the kind that signoff_4 and signoff_5 had (about 2,200
 buffers), which the ECO and the Vt pass have closed before. The worst hold
 path after repair is ``seq_mask[16]`` into ``mask_in[16]_reg`` of slot 0.
-Detailed routing began at 10:32; its first pass left 6,715 violations, and
-it was in its first optimization pass at 11:19. The run was stopped there,
-unfinished, when the session's time ran out (see the README's Open list).
+
+Detailed routing ran from 10:32 to 12:01. Its first pass left 6,715
+violations and its third optimization pass none. The finished database
+(``6_final``, with extracted parasitics) then missed setup on the input ports,
+because each ``seq_mask`` input carries the hold buffers of global route:
+
+.. code-block:: text
+
+   6_final   worst slack max -51.4 ps (TNS -1,031.6 ps), min -19.4 ps
+             seq_mask[19] to u_slot_ctrl.g_slot[0].g_used.u_state.mask_in[19]_reg:
+             input external delay 613.0 ps, 3 hold buffers and the input buffer, -51.4 ps
+   ECO       before: -19.8 ps setup on 5 endpoints, -26.9 ps hold on 1,417
+             5 Vt swaps (setup), 31 + 59 hold buffers, 111 cells resized (103 Vt swaps)
+             after, in its own session: setup +20.0 ps, hold +10.0 ps, both with their margins
+             34,127 nets rerouted
+
+The ECO's reroute was in its first optimization pass (7,024 violations after
+its first pass) at 13:05, when the run was stopped unfinished, since the
+Vt pass, both GDS and the top's sign-off of about an hour would have ended
+too close to the session's end. The stage stamps keep the finished stages
+up to ``6_final``, so ``make -j signoff`` at the same inputs starts again at
+the top's ECO.

@@ -29,8 +29,8 @@ through `make -j signoff` (record `runs/signoff_8.rst`): the tile gave
 SIGNOFF PASS with 27 checks, the same figures as signoff_7, and the top's
 flow did not finish. Its first attempt stopped in global route on a clock
 net that crossed a tile, which commit `86bd91b` mended in the clock tree,
-and the second reached detailed routing with no overflow and was stopped
-there. The top, the project's checks on the final databases and the top's
+and the second routed the top without overflow or router violations and was
+stopped in the top's timing ECO. The top, the project's checks on the final databases and the top's
 netlist simulations have therefore not been run on the mended RTL. The bench
 (ten runs, with `clear_reset` new), coverage and mutants pass on it at
 both levels in CI, and `make check-lines-capture` passes.
@@ -75,10 +75,13 @@ top's lines and 99.3% of its branches (sign-off's coverage check, in CI).
 Open:
 
 - The mended RTL (commit `a4b9fbf`) is signed off at the tile but not at the
-  top: signoff_8's top flow was stopped in detailed routing, so neither the
-  top's sign-off nor the project's checks on its final databases have run.
-  Its global route needed 2,418 hold buffers and left -19.3 ps setup and
-  -13.1 ps hold for the ECO and the Vt pass (see `runs/signoff_8.rst`).
+  top: signoff_8's top flow was stopped in the ECO's reroute, so neither
+  the top's sign-off nor the project's checks on its final databases have
+  run. Its global route needed 2,418 hold buffers, and the routed top
+  missed setup by 51.4 ps on the `seq_mask` inputs, which carry those
+  buffers. The ECO met both setup and hold with their margins in its own
+  session before its reroute (see `runs/signoff_8.rst`); `make -j signoff`
+  at the same inputs starts again at that ECO.
   Listed in `signoff/pending`.
 - A `fab_rst_n` pulse while an ERROR clear is crossing returns the clear
   mask to 0 while slot control may be taking it, so the bit being cleared

@@ -497,12 +497,14 @@ cycle ahead of the ``seq_ready`` port, and because the ``clk`` period is
 shorter than the ``fab_clk`` period this holds for it against ``seq_ready``
 too.
 
-``LINES`` is Gray-coded before it crosses. A compute reset clears the count in
-one step, so ``LINES`` reads 0 from 3 ``fab_clk`` cycles after ``rst_n`` falls,
-when the fabric sees the compute reset, until 2 ``fab_clk`` cycles after the
-fabric has seen ``rst_n`` rise, which is at most 6 ``fab_clk`` cycles after the
-rise. This keeps a read from returning a value that the counter did not hold,
-and it relies on the ``clk`` period being shorter than the ``fab_clk`` period.
+``LINES`` is Gray-coded before it crosses, and a compute reset clears the
+count in one step. A read of ``LINES`` whose data phase ends at or after the
+third ``fab_clk`` edge after ``rst_n`` falls returns 0, even where the count is
+cleared on ``clk`` later than the read window above allows, until 2 ``fab_clk``
+cycles after the fabric has seen ``rst_n`` rise, which is at most 6 ``fab_clk``
+cycles after the rise. This keeps a read from returning a value that the
+counter did not hold, and it relies on the ``clk`` period being shorter than the
+``fab_clk`` period.
 
 Writing 1 to a compute-side ``ERROR`` bit clears it in the compute
 domain within 4 ``fab_clk`` cycles, and a read shows the clear within 8

@@ -556,7 +556,10 @@ A reset of one domain alone has these effects.
        packet in progress is lost without a count. ``plane_tready`` and
        ``ahb_hreadyout`` are 0 until the logic is out of reset. New packets
        are written within 8 ``fab_clk`` cycles plus 20 ``clk`` cycles of
-       ``fab_rst_n`` rising.
+       ``fab_rst_n`` rising. After a pulse that is low at 3 or more
+       ``fab_clk`` edges, the fabric sends an empty ``ERROR`` clear, so a
+       clear written just after the reset can be held back as for a clear
+       still crossing.
 
 The compute side takes a packet as ready only after it has seen the fabric side
 answer its own reset, so a line can never start on a buffer that the fabric

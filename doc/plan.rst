@@ -209,7 +209,8 @@ synchronizer may take an extra edge, 4 ``clk`` periods must be shorter than 4
 
 Crossings between the domains are the buffer handshake bits, the fabric's live
 flag and the compute side's armed flag, the error clear request and its
-acknowledgement (with a mask held stable while the request is in flight), the
+acknowledgement (with a mask held stable while the request is in flight, even
+through a reset of either domain), the
 compute-side status bits, and the Gray-coded line count. Each goes through a
 two-flop synchronizer. The plane store itself is the data crossing: the fabric
 writes only a buffer that the compute side does not read until the handshake has

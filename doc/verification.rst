@@ -171,13 +171,6 @@ its own, and no simulation takes part of their changes. The mixtures are a
 fixed list of the three bits that the reset of a count of 5 changes, and
 ``+seed`` varies only the single-bit captures.
 
-One hazard of the crossings is known and not simulated. A ``fab_rst_n`` pulse
-while an ``ERROR`` clear is crossing returns the clear mask to 0 while slot
-control may be taking it, so a bit being cleared can go metastable for a
-cycle and settle either way. The interface specification allows the clear
-to be lost in that case, and a two-state simulation cannot show the
-metastability.
-
 Four more read both levels' final netlists or databases. ``make signoff``
 runs them on the final ones beside the top's sign-off:
 

@@ -56,6 +56,8 @@ module rdu_ahb_regs
   logic [3:0]  clear_pending;
   logic [3:0]  clear_wanted;
   logic        request_free;
+  logic [3:0]  reset_history;
+  logic        clear_restart;
 
   // address phase
   assign transfer = ahb_hsel & ahb_htrans[1];
@@ -119,16 +121,26 @@ module rdu_ahb_regs
   end
 
   // compute-side error clear
-  // The mask resets to zero: after a fabric reset the compute side may still
-  // answer a toggle that was in flight, and that answer must clear nothing.
+  // Slot control takes the mask without a synchronizer, so the request and its
+  // mask stay still while a request is crossing, in reset too. After five
+  // edges of reset any request sent before it has been taken, and both return
+  // to 0 together, which slot control reads as a request that clears nothing.
   assign clear_wanted = clear_pending | (ahb_hwdata[3:0] & {4{error_write}});
   assign request_free = fab_clear_req == clear_ack_sync;
 
   always_ff @(posedge fab_clk) begin
-    if (!rst_sync_n) begin
+    reset_history <= {reset_history[2:0], !rst_sync_n};
+  end
+
+  assign clear_restart = !rst_sync_n & (&reset_history);
+
+  always_ff @(posedge fab_clk) begin
+    if (clear_restart) begin
       clear_pending <= '0;
       fab_clear_req <= 1'b0;
       fab_clear_mask <= '0;
+    end else if (!rst_sync_n) begin
+      clear_pending <= '0;
     end else if (request_free && clear_wanted != 4'b0000) begin
       clear_pending <= '0;
       fab_clear_req <= !fab_clear_req;

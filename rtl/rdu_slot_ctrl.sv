@@ -271,8 +271,9 @@ module rdu_slot_ctrl
   assign error_set[ERROR_REFERENCE] = ref_overflow;
 
   // The fabric holds fab_clear_mask still from before it toggles the request
-  // until the acknowledge returns, so the mask is read here without a
-  // synchronizer, and only while the synchronized request differs.
+  // until the acknowledge returns, through a reset of either side, so the mask
+  // is read here without a synchronizer, and only while the synchronized
+  // request differs.
   assign error_clear = fab_clear_mask & {4{clear_request_seen != comp_clear_ack}};
 
   // In reset the acknowledge follows the request rather than going to 0. The

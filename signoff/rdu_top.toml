@@ -141,4 +141,4 @@ reason = "each is a level held for many cycles of the receiving clock and goes t
 scheme = "qualified"
 from = ["fab_clear_mask[*]_reg"]
 to = ["comp_error[*]_reg"]
-reason = "the ERROR clear mask is held from the clear request until its acknowledgement returns, and the compute side takes it only when the synchronized request arrives"
+reason = "the ERROR clear mask changes only at a fab_clk edge where the handshake is idle: with a toggle of the clear request once the previous toggle is acknowledged, or, after the fabric reset has held for five fab_clk edges, together with the request returning to 0, by which time the compute side has acknowledged any request sent before the reset; a reset of either side keeps the request and the mask otherwise, and the compute side takes the mask only in the clk cycle after its synchronized request differs from its acknowledge"

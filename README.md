@@ -24,8 +24,9 @@ clocks, budgets, resets and scan, `doc/flag_pins.rst` the flag pin order and
 faults of the top's crossings between the clock domains that a compute
 reset alone showed (an ERROR clear written during the reset cleared an
 error set after it, and a `LINES` read could return a count mixed from the
-count's reset). The tile's RTL did not change. Run signoff_8 took the mend
-through `make -j signoff` (record `runs/signoff_8.rst`): the tile gave
+count's reset), and commit `e44eff2` a third (a fabric reset could move the
+ERROR clear mask while slot control was taking it). The tile's RTL did not
+change. Run signoff_8 took the first two mends through `make -j signoff` (record `runs/signoff_8.rst`): the tile gave
 SIGNOFF PASS with 27 checks, the same figures as signoff_7, and the top's
 flow did not finish. Its first attempt stopped in global route on a clock
 net that crossed a tile, which commit `86bd91b` mended in the clock tree,
@@ -74,20 +75,15 @@ top's lines and 99.3% of its branches (sign-off's coverage check, in CI).
 
 Open:
 
-- The mended RTL (commit `a4b9fbf`) is signed off at the tile but not at the
-  top: signoff_8's top flow was stopped in the ECO's reroute, so neither
-  the top's sign-off nor the project's checks on its final databases have
+- The mended RTL (commits `a4b9fbf` and `e44eff2`) is signed off at the tile
+  but not at the top: signoff_8's top flow, on the first two mends, was
+  stopped in the ECO's reroute, so neither the top's sign-off nor the project's checks on its final databases have
   run. Its global route needed 2,418 hold buffers, and the routed top
   missed setup by 51.4 ps on the `seq_mask` inputs, which carry those
   buffers. The ECO met both setup and hold with their margins in its own
-  session before its reroute (see `runs/signoff_8.rst`); `make -j signoff`
-  at the same inputs starts again at that ECO.
+  session before its reroute (see `runs/signoff_8.rst`). The third mend
+  changes the top's RTL, so the top is laid out again from synthesis.
   Listed in `signoff/pending`.
-- A `fab_rst_n` pulse while an ERROR clear is crossing returns the clear
-  mask to 0 while slot control may be taking it, so the bit being cleared
-  can go metastable for a cycle and settle either way. The interface
-  specification allows the clear to be lost then; no simulation shows the
-  metastability.
 - No release has been cut from signoff_6 or signoff_7. On signoff_7's
   databases the tile's `signoff run --release` passed (28 checks) and the
   top's was started and stopped unfinished (its DRC alone takes about an

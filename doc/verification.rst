@@ -123,9 +123,10 @@ drives a gate directly. Both run in CI.
 its bad input: the clock-gated share of flops over both levels, the SLVT share
 of cells, the tile's utilization and the channel widths, a four-state reset
 simulation of the RTL in Icarus (no control output unknown after reset),
-``LINES`` reads through compute resets (below), and a scan shift simulation
-through the four chains of the placed tile. They read what is in the build
-and build nothing.
+``LINES`` reads through compute resets and ``ERROR`` clears through fabric
+resets (both below), and a scan shift simulation through the four chains of
+the placed tile. They read what is in the build and build nothing. The three
+RTL simulations also run in CI.
 
 ``check-lines-capture`` holds the RTL to the rule that a ``LINES`` read never
 returns a count that the counter did not hold. A two-state simulation changes
@@ -170,6 +171,30 @@ status bits cross as independent levels, each of which means something on
 its own, and no simulation takes part of their changes. The mixtures are a
 fixed list of the three bits that the reset of a count of 5 changes, and
 ``+seed`` varies only the single-bit captures.
+
+``check-clear-crossing`` holds the RTL to the rule that ``fab_clear_mask``
+never changes while slot control may take it. Slot control takes the mask
+without a synchronizer whenever its synchronized request
+(``clear_request_seen``) differs from its acknowledge. In each sequence of the
+testbench (``tests/sim/rdu_clear_crossing_tb.sv``, in Verilator), operation 3
+sets ``ERROR.COMMAND``, two writes of 0x1 to ``ERROR`` 4 ns apart make the
+fabric hold the second clear back, and ``fab_rst_n`` then falls 0 to 7.9 ns
+after the second write and stays low for 0.7 to 13.9 ns. We run 80 such falls
+at each of four phases of ``clk`` against ``fab_clk``, chosen so that slot
+control is still taking the held clear at the edge where a fall in the first
+2 ns takes effect. In 240 of the 320 sequences the reset takes effect with a
+request crossing, 80 of them during the take.
+
+The check fails when ``error_clear`` in slot control changes other than at a
+``clk`` edge, when the mask changes during a take, or when a sequence does not
+run as planned. Its bad input, in ``tests/cases/check_clear_crossing``,
+returns the request and mask to 0 at the edge where the fabric reset takes
+effect, as the RTL did before commit ``e44eff2``, and the check fails on it
+in 80 sequences. It takes about 30 s, nearly all of it the Verilator build.
+Phases at which the held clear is acknowledged before that edge, other clock
+periods, other masks and a compute reset during the sequence are not run, and
+the two-state simulation shows the change that would cause metastability, not
+the metastability itself.
 
 Four more read both levels' final netlists or databases. ``make signoff``
 runs them on the final ones beside the top's sign-off:

@@ -19,11 +19,12 @@ SCAN_TILE_CHAINS ?= $(BUILD)/rdu_tile/scan_chains.txt
 
 .PHONY: checks checks-bad check-gating check-gating-bad check-slvt check-slvt-bad check-utilization \
   check-utilization-bad check-reset-x check-reset-x-bad check-lines-capture check-lines-capture-bad \
-  check-scan-tile check-scan-tile-bad
+  check-clear-crossing check-clear-crossing-bad check-scan-tile check-scan-tile-bad
 
-checks: check-gating check-slvt check-utilization check-reset-x check-lines-capture check-scan-tile
+checks: check-gating check-slvt check-utilization check-reset-x check-lines-capture check-clear-crossing \
+  check-scan-tile
 checks-bad: check-gating-bad check-slvt-bad check-utilization-bad check-reset-x-bad check-lines-capture-bad \
-  check-scan-tile-bad
+  check-clear-crossing-bad check-scan-tile-bad
 
 # Clock-gated share of flops
 check-gating:
@@ -102,6 +103,7 @@ check-reset-x:
 
 # Slot control's error bits without their reset must leave seq_error unknown.
 check-reset-x-bad:
+	@mkdir -p $(CHECKS_DIR)
 	scripts/check_reset_x.sh $(CHECKS_DIR)/reset_x_bad tests/cases/check_reset_x/error_bits_without_reset.patch \
 	  > $(CHECKS_DIR)/reset_x_bad.log; test $$? -eq 1
 	cat $(CHECKS_DIR)/reset_x_bad.log
@@ -115,12 +117,28 @@ check-lines-capture:
 
 # LINES read straight from the synchronizer must return counts never held.
 check-lines-capture-bad:
+	@mkdir -p $(CHECKS_DIR)
 	scripts/check_lines_capture.sh $(CHECKS_DIR)/lines_capture_bad tests/cases/check_lines_capture/lines_read_without_hold.patch \
 	  > $(CHECKS_DIR)/lines_capture_bad.log; test $$? -eq 1
 	cat $(CHECKS_DIR)/lines_capture_bad.log
 	grep -q '^LINES read ' $(CHECKS_DIR)/lines_capture_bad.log
 	grep -q '^lines-capture check: FAIL ([0-9]* reads)$$' $(CHECKS_DIR)/lines_capture_bad.log
 	@echo "the LINES capture check fails on the RTL without the hold, as it must"
+
+# ERROR clears through fabric resets, with slot control taking the mask unsynchronized
+check-clear-crossing:
+	scripts/check_clear_crossing.sh $(CHECKS_DIR)/clear_crossing
+
+# A fabric reset that clears the mask at once must move it under slot control.
+check-clear-crossing-bad:
+	@mkdir -p $(CHECKS_DIR)
+	scripts/check_clear_crossing.sh $(CHECKS_DIR)/clear_crossing_bad tests/cases/check_clear_crossing/mask_reset_with_fabric.patch \
+	  > $(CHECKS_DIR)/clear_crossing_bad.log; test $$? -eq 1
+	cat $(CHECKS_DIR)/clear_crossing_bad.log
+	grep -q '^error_clear ' $(CHECKS_DIR)/clear_crossing_bad.log
+	grep -q '^fab_clear_mask ' $(CHECKS_DIR)/clear_crossing_bad.log
+	grep -q '^clear-crossing check: FAIL ([0-9]*)$$' $(CHECKS_DIR)/clear_crossing_bad.log
+	@echo "the clear crossing check fails on the RTL whose fabric reset clears the mask at once, as it must"
 
 # Scan shift through the tile's chains
 check-scan-tile:

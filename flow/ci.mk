@@ -5,7 +5,9 @@ CI_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function ci-tile top-synth ci-early tile-check tile-check-bad check-reset-sync check-reset-sync-bad
+ci: ci-function ci-tile top-synth ci-early tile-check tile-check-bad check-reset-sync check-reset-sync-bad \
+  check-reset-x check-reset-x-bad check-lines-capture check-lines-capture-bad check-clear-crossing \
+  check-clear-crossing-bad
 
 ci-function:
 	signoff run signoff/rdu_tile.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci_tile_function

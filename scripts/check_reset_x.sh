@@ -17,7 +17,8 @@ fi
 if [ -n "$patch_file" ]; then
   mkdir -p "$out/source"
   cp --parents $files "$out/source"
-  patch -d "$out/source" -p1 < "$patch_file"
+  patch -d "$out/source" -p1 < "$patch_file" > "$out/patch.log" 2>&1 \
+    || { cat "$out/patch.log"; echo "reset-x check: FAIL (patch does not apply)"; exit 2; }
   files=$(for file in $files; do echo "$out/source/$file"; done)
 fi
 

@@ -103,6 +103,15 @@ can show it.
      - A masked element then writes zero into its fraction, but an element
        becomes enabled only at a line start, which loads it, so the stale value
        is never used. The enable saves power only.
+   * - ``!rst_sync_n`` stuck at 0 in ``clear_restart``, in ``rdu_ahb_regs``
+     - The fabric reset then never returns the ``ERROR`` clear request and
+       mask to 0. From any two-state start they still form a consistent
+       handshake, and only a clear written just after a long fabric reset
+       can be timed differently, which the specification allows either way.
+       The return to 0 is there so that both leave power-up known. The
+       four-state reset check, which sets and clears ``ERROR.COMMAND`` after
+       power-up, fails on this mutant (its second bad input, in
+       ``tests/cases/check_reset_x``).
 
 Sign-off's coverage check runs in CI at both levels. The tile's RTL is
 covered in full (46 of 46 lines, 10 of 10 branches), the top's to 99.5% of
@@ -122,7 +131,8 @@ drives a gate directly. Both run in CI.
 ``make checks`` runs the others, and ``make checks-bad`` shows each failing on
 its bad input: the clock-gated share of flops over both levels, the SLVT share
 of cells, the tile's utilization and the channel widths, a four-state reset
-simulation of the RTL in Icarus (no control output unknown after reset),
+simulation of the RTL in Icarus (no control output unknown after reset, and
+an ``ERROR`` bit set and cleared after it),
 ``LINES`` reads through compute resets and ``ERROR`` clears through fabric
 resets (both below), and a scan shift simulation through the four chains of
 the placed tile. They read what is in the build and build nothing. The three

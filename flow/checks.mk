@@ -101,7 +101,8 @@ check-utilization-bad:
 check-reset-x:
 	scripts/check_reset_x.sh $(CHECKS_DIR)/reset_x
 
-# Slot control's error bits without their reset must leave seq_error unknown.
+# Slot control's error bits without their reset must leave seq_error unknown,
+# and so must a clear handshake that the fabric reset never returns to 0.
 check-reset-x-bad:
 	@mkdir -p $(CHECKS_DIR)
 	scripts/check_reset_x.sh $(CHECKS_DIR)/reset_x_bad tests/cases/check_reset_x/error_bits_without_reset.patch \
@@ -110,6 +111,12 @@ check-reset-x-bad:
 	grep -q '^unknown seq_error' $(CHECKS_DIR)/reset_x_bad.log
 	grep -q '^reset-x check: FAIL' $(CHECKS_DIR)/reset_x_bad.log
 	@echo "the reset check fails on the RTL without the reset, as it must"
+	scripts/check_reset_x.sh $(CHECKS_DIR)/reset_x_bad_clear tests/cases/check_reset_x/clear_restart_never.patch \
+	  > $(CHECKS_DIR)/reset_x_bad_clear.log; test $$? -eq 1
+	cat $(CHECKS_DIR)/reset_x_bad_clear.log
+	grep -q '^seq_error x after a reserved command' $(CHECKS_DIR)/reset_x_bad_clear.log
+	grep -q '^reset-x check: FAIL' $(CHECKS_DIR)/reset_x_bad_clear.log
+	@echo "the reset check fails when the ERROR clear handshake never leaves its unknown power-up state, as it must"
 
 # LINES reads through compute resets, with part of the line count's reset taken
 check-lines-capture:

@@ -1,10 +1,11 @@
-// Four-state power-up of rdu_top with idle inputs
+// Four-state power-up of rdu_top with idle inputs, then one ERROR set and clear
 `timescale 1ns/1ps
 
 module rdu_top_reset_tb;
 
   localparam int RESET_CYCLES = 6;
   localparam int CHECK_CYCLES = 100;
+  localparam int CLEAR_CYCLES = 12;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
@@ -63,6 +64,31 @@ module rdu_top_reset_tb;
     end
   endtask
 
+  task automatic reserved_command();
+    @(negedge clk);
+    seq_valid = 1'b1;
+    seq_slot = 2'd0;
+    seq_op = 2'd3;
+    @(negedge clk);
+    seq_valid = 1'b0;
+    seq_op = 2'd0;
+  endtask
+
+  task automatic ahb_write(logic [7:0] address, logic [31:0] data);
+    @(negedge fab_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = address;
+    @(negedge fab_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = data;
+    @(negedge fab_clk);
+    ahb_hwdata = '0;
+  endtask
+
   // power-up and release
   initial begin
     repeat (RESET_CYCLES) @(posedge fab_clk);
@@ -93,6 +119,23 @@ module rdu_top_reset_tb;
     if (seq_accept !== 1'b1 || plane_tready !== 1'b1 || ahb_hreadyout !== 1'b1) begin
       $display("not out of reset after %0d cycles: seq_accept %b plane_tready %b ahb_hreadyout %b",
         CHECK_CYCLES, seq_accept, plane_tready, ahb_hreadyout);
+      failures++;
+    end
+
+    // an ERROR set and its clear
+    // The clear handshake has no reset of its own in either domain, so a
+    // request or mask left unknown would make the cleared bit unknown.
+    reserved_command();
+    repeat (6) @(negedge clk);
+    if (seq_error !== 1'b1) begin
+      $display("seq_error %b after a reserved command, not 1", seq_error);
+      failures++;
+    end
+
+    ahb_write(8'h08, 32'h1);
+    repeat (CLEAR_CYCLES) @(negedge fab_clk);
+    if (seq_error !== 1'b0) begin
+      $display("seq_error %b %0d fab_clk cycles after an ERROR clear, not 0", seq_error, CLEAR_CYCLES);
       failures++;
     end
 

@@ -557,7 +557,7 @@ A reset of one domain alone has these effects.
        ``ahb_hreadyout`` are 0 until the logic is out of reset. New packets
        are written within 8 ``fab_clk`` cycles plus 20 ``clk`` cycles of
        ``fab_rst_n`` rising. After a pulse that is low at 3 or more
-       ``fab_clk`` edges, the fabric sends an empty ``ERROR`` clear, so a
+       ``fab_clk`` edges, the fabric may send an empty ``ERROR`` clear, so a
        clear written just after the reset can be held back as for a clear
        still crossing.
 

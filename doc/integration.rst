@@ -11,25 +11,35 @@ macros. What each port does is in the interface specification (Interface of
 rdu_top). This page gives what the chip needs to place, feed, clock, time and
 test the block.
 
-The current RTL is signed off at the tile and not at the top. The top's
-crossings between the clock domains changed at commit ``a4b9fbf`` (the ERROR
-clear acknowledge in a compute reset and the ``LINES`` hold), and the top's
-flow on that RTL has not been finished (run signoff_8). Its ports, pins,
-outline, supply and clocks are unchanged. The figures on this page come from
-run signoff_7, one ``make signoff`` from a clean checkout of commit
-``7a95826``, the RTL before that change, on the final databases after the
-timing ECO of both levels, unless another run is named. Its sign-off gave SIGNOFF PASS at ``rdu_tile`` and at
-``rdu_top``, setup +4.0 ps at SS and hold +3.3 ps at FF at the top. The
-tile's release run passed on those databases, and the top's did not finish,
-so the last release is still release 1.0 (signoff_2, not signed off; see the
-README). Flat figures are from ``make flat-timing`` and ``make
+The current RTL is signed off at both levels: run signoff_9, one ``make
+signoff`` on commit ``ec34b5e`` (its tile flow run just before it from the
+same empty build folder), gave SIGNOFF PASS at ``rdu_tile`` and at
+``rdu_top``, setup +7.4 ps at SS and hold +1.7 ps at FF at the top, and
+every project check passed. Since signoff_7 the top's crossings between the
+clock domains changed at commits ``a4b9fbf`` (the ERROR clear acknowledge in a
+compute reset and the ``LINES`` hold) and ``e44eff2`` (the ERROR clear request
+and mask through a fabric reset). Its ports, pins, outline, supply and clocks
+are unchanged. The scan chain lengths below are signoff_9's. The other
+figures on this page come from run signoff_7, one ``make signoff`` from a
+clean checkout of commit ``7a95826``, the RTL before those changes, on the
+final databases after the timing ECO of both levels, unless another run is
+named; signoff_9's stand beside them in the README and in its run record
+(top clock slew 44.4 ps at TT, port skew 28.9 ps at SS, static drop 1.31%,
+sign-off's power 405.8 mW). signoff_7's sign-off gave SIGNOFF PASS at
+``rdu_tile`` and at ``rdu_top``, setup +4.0 ps at SS and hold +3.3 ps at FF at
+the top. The tile's release run passed on those databases, and the top's did
+not finish, so the last release is still release 1.0 (signoff_2, not signed
+off; see the README). Flat figures are from ``make flat-timing`` and ``make
 clock-tree-figures``, which ran in the checks of signoff_7.
 
 The views that this page describes (GDS, LEF, Liberty, netlists, SPEF and
 SDC of both levels) are built by ``make handoff`` into ``build/handoff/``,
-as the README says. They were last built in signoff_7, from the final
-databases of both levels. ``make handoff-compare`` was not run on those
-views. On signoff_2's views it gave PASS at both levels. The worst slack of
+as the README says. They were last built in signoff_9, from the final
+databases of both levels, and ``make handoff-compare`` gave PASS on them at
+both levels. The top's view lay at most 4.6 ps from its netlist with SPEF
+(inputs at setup, 10.9 against 15.5 ps at SS), and at a single port it read
+up to 12.0 ps less setup slack and 5.2 ps more hold slack
+(``plane_tdata[34]``). On signoff_2's views it gave PASS at both levels. The worst slack of
 each group of ports (setup at SS and hold at FF, inputs and outputs) read
 through the Liberty view lay within 5 ps of that of the netlist with SPEF,
 at most 4.7 ps apart (the top's inputs at setup), and 3.5 ps on signoff_5's.
@@ -443,7 +453,7 @@ so none has a lockup latch. The scan flops have only an inverted output, so
 every flop inverts the data that it passes on. The flow writes each chain's
 order at placement (``scan_chains.txt`` of each level).
 
-.. csv-table:: Chain lengths (signoff_7)
+.. csv-table:: Chain lengths (signoff_9)
    :header: "Chains", "Clock", "Flops in tiles", "Flops in the top", "Total"
 
    "0, 2, 4, 6", ``clk``, "4 x 1,175", 389, "5,089"
@@ -451,14 +461,14 @@ order at placement (``scan_chains.txt`` of each level).
    "8, 10, 12, 14", ``clk``, "4 x 1,175", 390, "5,090"
    "9, 11, 13", ``clk``, "4 x 1,176", 389, "5,093"
    15, ``clk``, "4 x 1,176", 390, "5,094"
-   16, ``fab_clk``, 0, 251, 251
-   17, ``fab_clk``, 0, 252, 252
+   16, ``fab_clk``, 0, 254, 254
+   17, ``fab_clk``, 0, 255, 255
 
 A full load of the longest chain takes 5,094 shift cycles, 50.9 us at
-100 MHz. In signoff_7 the project's scan shift simulation passed a pattern
+100 MHz. In signoff_9 the project's scan shift simulation passed a pattern
 through the 4 chains of the tile and all 18 chains of the top on the final
 databases, and the top's floorplan check traced the same chains in the
-layout (6,736 of the 6,748 flops chained).
+layout (6,742 of the 6,754 flops chained).
 
 The constraints have two modes, functional and shift. No capture mode of its
 own is constrained, and the switch of ``scan_en`` before a capture edge is
@@ -491,7 +501,7 @@ Open items
 ----------
 
 Every miss stands in ``signoff/pending`` with its figure and cause, and
-the README lists every open item. In signoff_7 sign-off passed at both
+the README lists every open item. In signoff_9 sign-off passed at both
 levels and every project check passed. What remains open for the chip is
 below.
 
@@ -502,15 +512,10 @@ below.
      - Figure
      - Run
      - Seen at the chip
-   * - top on the current RTL
-     - The top's flow on the mended RTL was stopped in its timing ECO
-       (routed without violations, -51.4 ps setup on the ``seq_mask``
-       inputs before the ECO), so it has not been signed off; the tile has.
-     - signoff_8
-     - yes: the signed-off views are of the RTL before the mend
    * - release
      - The top's ``signoff run --release`` on signoff_7's databases did not
-       finish, so no signed-off release has been cut. Release 1.0
+       finish, and none was run on signoff_9's, so no signed-off release has
+       been cut. Release 1.0
        (signoff_2) failed its release run at the top on one clock pin
        (106.8 ps at TT), which global route now buffers.
      - signoff_7, signoff_2

@@ -565,19 +565,20 @@ Each tile has four chains. At the top, chain k of the four tiles of tile column 
 are stitched into top chain 4C + k, which also takes the top's own compute flops.
 Chains 16 and 17 hold the fabric domain's flops. Reset synchronizers stay out of
 the chains, and no chain ends on a synchronizer's first stage. The clock gates'
-test enable is ``scan_en``. In run top_scan_1 each compute chain took its four
-tile chains and 389 or 390 of the top's flops, and the fabric chains 251 and
-252 flops. The tile's chains are stitched again after its clock tree, each
+test enable is ``scan_en``. In run signoff_9 each compute chain took its four
+tile chains and 389 or 390 of the top's flops, and the fabric chains 254 and
+255 flops. The tile's chains are stitched again after its clock tree, each
 keeping its flops and its ports (see Clock trees).
 
 RTL freeze
 ----------
 
 The RTL was frozen at its state of commit ``68e48bd``, which the first full
-pass to GDS at both levels was built from. It has changed once since, at
-commit ``a4b9fbf``, in the top's crossings between the domains: the ERROR clear
-acknowledge in a compute reset and the ``LINES`` hold (run record signoff_8).
-The tile's RTL is unchanged.
+pass to GDS at both levels was built from. It has changed twice since, both
+times in the top's crossings between the domains: at commit ``a4b9fbf`` the
+ERROR clear acknowledge in a compute reset and the ``LINES`` hold, and at
+commit ``e44eff2`` the ERROR clear request and mask through a fabric reset
+(run records signoff_8 and signoff_9). The tile's RTL is unchanged.
 Coverage at both levels runs in CI from the freeze on. A later change to the
 RTL needs a reason from a report, a review finding or a failing test, and is
 recorded with that reason in ``runs/``.

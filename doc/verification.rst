@@ -67,10 +67,10 @@ Runs
    * - ``random +seed=1``
      - Random commands, masks, references, packets and register accesses.
 
-The ten runs take about 28 s of simulation together. Sign-off's bench check
-ran the first nine on the RTL and the netlists of both levels in signoff_6
-(commit ``9cc4b31``), and every run ended in BENCH PASS. ``clear_reset`` has
-been run on the RTL only. CI runs them all on the RTL. Open items of every kind, the bench's included, are
+The ten runs take about 28 s of simulation together. In signoff_9 sign-off
+ran all ten on the top's RTL and, in its gate simulation, on the top's
+synthesized and final netlists, each from three random starts and from all
+ones, and every run ended in BENCH PASS. CI runs them all on the RTL. Open items of every kind, the bench's included, are
 listed in ``signoff/pending``; it names no miss of the bench.
 
 The design's own assertions (handshake, tag and bus invariants in the RTL)
@@ -113,9 +113,9 @@ can show it.
        power-up, fails on this mutant (its second bad input, in
        ``tests/cases/check_reset_x``).
 
-Sign-off's coverage check runs in CI at both levels. The tile's RTL is
-covered in full (46 of 46 lines, 10 of 10 branches), the top's to 99.5% of
-lines (411 of 413) and 99.3% of branches (145 of 146). What is left is the
+Sign-off's coverage check runs in CI at both levels. The tile's RTL is covered
+in full (46 of 46 lines, 10 of 10 branches), the top's to 99.5% of lines (417
+of 419) and 99.3% of branches (148 of 149) in signoff_9. What is left is the
 clearing of a stale AHB address phase at power-up in ``rdu_ahb_regs``, which
 only a start from unknown register values reaches.
 

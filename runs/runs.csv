@@ -72,3 +72,7 @@ signoff_8,rdu_tile,eco,16.4,0.0,4.9,0,0,7991.8,,tile flow at 813b5f7 (RTL of the
 signoff_8,rdu_top,global_route,,,,3470,,,,7e7de7a attempt 1: GRT-0183 heap underflow on clock net9025 across tile r3c1 after 50 congestion iterations; overflow 3470 at iteration 0 (diagnosis session); top not built
 signoff_8,rdu_top,global_route,-19.3,-34.6,-13.1,0,,,,86bd91b attempt 2: 8 tree nodes kept off the array; no overflow; 2418 hold buffers (45 endpoints left); balance target 686.5 ps; detailed route unfinished when stopped
 signoff_8,rdu_top,final,-51.4,-1031.6,-19.4,0,0,,,86bd91b attempt 2: detailed route 0 violations; setup misses on seq_mask inputs behind global-route hold buffers; ECO (own session) +20.0/+10.0 ps with margins; run stopped in the ECO reroute
+signoff_9,rdu_tile,eco,16.4,0.0,4.9,0,0,7991.8,,tile flow at 853ab99 from an empty build folder (0:30); make -j signoff at 214b3c5 reused it by its stamps: SIGNOFF PASS 27; recording unchanged
+signoff_9,rdu_top,global_route,-8.7,-40.6,-14.1,0,,,,214b3c5 (third crossing mend e44eff2): 6 tree nodes kept off the array; 4601 hold buffers at the tree and 93 at global route
+signoff_9,rdu_top,final,-6.3,-16.2,-17.6,0,0,,,detailed route 29 min 0 violations
+signoff_9,rdu_top,eco,7.4,0.0,1.5,0,0,193604,17220,ECO 60 hold buffers and 111 resized then reroute (+0.7/-11.6 ps); Vt pass 17 swaps; SIGNOFF PASS 29 (+7.4/+1.7 ps); all project checks pass

@@ -21,16 +21,16 @@ rdu_top,bench_element_updates_per_cycle,1024
 rdu_top,bench_step_latency_cycles,13
 rdu_top,bench_window_end_ns,3063
 rdu_top,bench_window_start_ns,2107
-rdu_top,cell_area_um2,4751.97
+rdu_top,cell_area_um2,4804.72
 rdu_top,core_area_um2,191707
 rdu_top,die_area_um2,193604
 rdu_top,excepted_endpoints,224
 rdu_top,exceptions,14
-rdu_top,hold_slack_ns,0.003342
+rdu_top,hold_slack_ns,0.001651
 rdu_top,max_delays_ns,0.943
 rdu_top,period_ns,0.943
-rdu_top,power_mw,405.156
-rdu_top,setup_slack_ns,0.004009
-rdu_top,synth_cells,17616
-rdu_top,timed_endpoints,45422
-rdu_top,wire_length_um,313362
+rdu_top,power_mw,405.768
+rdu_top,setup_slack_ns,0.007432
+rdu_top,synth_cells,17694
+rdu_top,timed_endpoints,45446
+rdu_top,wire_length_um,314884

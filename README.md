@@ -8,7 +8,7 @@ channel array. It is hardened on ASAP7 as one top partition (`rdu_top`) over
 sixteen identical tiles (`rdu_tile`) of 8 x 8 elements, with a plane store of
 16 two-clock SRAM macros written over AXI4-Stream and configured over AHB-Lite.
 
-![rdu_top after routing, its ECO and the Vt pass, run signoff_7](doc/top_layout_small.png)
+![rdu_top after routing, its ECO and the Vt pass, run signoff_9](doc/top_layout_small.png)
 
 The specification is in `doc/plan.rst` (element, pipeline, clocking,
 floorplan, budgets), `doc/interface.rst` (ports, registers and every rule at
@@ -20,81 +20,72 @@ clocks, budgets, resets and scan, `doc/flag_pins.rst` the flag pin order and
 
 ## Status
 
-**The RTL at this commit is not signed off.** Commit `a4b9fbf` mended two
-faults of the top's crossings between the clock domains that a compute
-reset alone showed (an ERROR clear written during the reset cleared an
-error set after it, and a `LINES` read could return a count mixed from the
-count's reset), and commit `e44eff2` a third (a fabric reset could move the
-ERROR clear mask while slot control was taking it). The tile's RTL did not
-change. Run signoff_8 took the first two mends through `make -j signoff` (record `runs/signoff_8.rst`): the tile gave
-SIGNOFF PASS with 27 checks, the same figures as signoff_7, and the top's
-flow did not finish. Its first attempt stopped in global route on a clock
-net that crossed a tile, which commit `86bd91b` mended in the clock tree,
-and the second routed the top without overflow or router violations and was
-stopped in the top's timing ECO. The top, the project's checks on the final databases and the top's
-netlist simulations have therefore not been run on the mended RTL. The bench
-(ten runs, with `clear_reset` new), coverage and mutants pass on it at
-both levels in CI, and `make check-lines-capture` passes.
+**The RTL at this commit is signed off at both levels** (run signoff_9,
+record `runs/signoff_9.rst`). One `make -j signoff` gave SIGNOFF PASS at
+`rdu_tile` (27 checks) and at `rdu_top` (29 checks), and every project check
+passed. It was started on commit `214b3c5` and its checkout was brought to
+`ec34b5e`, which adds an ERROR set and clear to the four-state reset
+simulation and changes nothing that the flow reads, before its checks ran.
+Its tile flow had run first in the same build folder, from an empty folder
+at commit `853ab99` with the same tile inputs (30 min), and `make -j
+signoff` took it as done by its stamps; the rest took 2 h 31 min.
 
-The last signed-off design is signoff_7: one `make -j signoff` from a clean
-checkout of commit `7a95826`, the RTL before the mend, gave SIGNOFF PASS at
-`rdu_tile` (27 checks) and `rdu_top` (29 checks), and every project check
-passed, in 5 h 27 min (2 h 55 min in signoff_6 with the same flow and
-results). Release 1.0 (below) is still the last release.
+Since signoff_7 three faults of the top's crossings between the clock domains
+have been mended: two at commit `a4b9fbf` (an ERROR clear written during a
+compute reset cleared an error set after it, and a `LINES` read could return
+a count mixed from the count's reset) and one at commit `e44eff2` (a fabric
+reset could move the ERROR clear mask while slot control was taking it). The
+tile's RTL did not change. Later commits change documents and records only.
 
-Figures come from signoff_7 (commit `7a95826`, run record
-`runs/signoff_7.rst`, the RTL before the mend) unless the table names another
-run. The tile's figures hold for the current RTL too (signoff_8).
+Figures come from signoff_9 unless the table names another run. Release 1.0
+(below) is still the last release.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | element updates per cycle | at least 1,024 | 1,024 | bench `+test=workload` |
 | command to flags | at most 14 cycles, equal for all elements | 13, equal | bench `+test=workload` |
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, under 5 hours | RTL before the mend: PASS at both levels, 5 h 27 min (signoff_7), 2 h 55 min (signoff_6); mended RTL: tile PASS, top not finished (signoff_8) | signoff_7, signoff_6, signoff_8 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded (signoff_7 and signoff_8); `--release` PASS, 28 checks (signoff_7) | signoff_7, signoff_8 |
-| tile setup (SS) and hold, sign-off | 0 | +16.4 ps, +4.9 ps | signoff_7 |
-| tile cells, utilization | estimate 26,000; 52% | 22,958; 49.9% in the locked outline of 89.2 x 89.6 um | signoff_7 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | signoff_7 |
-| top setup (SS) and hold (FF), sign-off | 0 | setup +4.0 ps at `seq_mask[17]`; hold +3.3 ps at the scan link into `tag_row_mask[18]_reg` | signoff_7 |
-| top port register skew | 47.15 ps | 32.6 ps at SS | signoff_7 |
-| top clock slew (TT) | 60 ps | 46.0 ps, 0 of 6,748 clock pins over | signoff_7 |
-| top cells | sign-off's bar 48,000 (32,000 planned) | 17,148, buffers and ties aside; hold buffers: 4,520 at the tree, 522 at global route, 429 in the ECO | signoff_7 |
-| channels between tiles | at most 10 um | 8.05 and 8.09 um | signoff_7 |
-| top outline | at most 195,000 um2 | 426.8 x 453.6 um (193,600 um2) | signoff_7 |
-| static IR drop | tile 1%, top 2% | top 1.57% (VDD), 1.53% (VSS), each macro at 8.33 mW, straps held along their length; tile 0.29% | signoff_7 |
-| flat timing, both levels' netlists and SPEF | 0 | setup +4.1 ps at SS, hold +3.3 ps at FF; across tile edges +251.8 and +4.6 ps; inside the tiles +19.9 and +6.4 ps (`make flat-timing`) | signoff_7 |
-| SLVT share | at most 28% | 2.27% of 398,469 cells (`make check-slvt`) | signoff_7 |
-| clock-gated flops | at least 95% | 99.51% of 81,980 (`make check-gating`) | signoff_7 |
-| standard-cell power at TT, final netlists and SPEF, every pin annotated | | 276.0 mW full load, 13.5 mW idle, 94.1 mW partial load; plane store macros 69.2 mW apart, an estimate on their typical-only view; sign-off's total 405.2 mW | signoff_7 |
-| idle and partial power ratios | at most 15% and 40% | 4.9% and 34.1% (`make power-figures`) | signoff_7 |
-| scan shift through every chain | all chains | tile 4 of 4 and top 18 of 18 on the final databases | signoff_7 |
-| four-state reset simulation | no unknown control output | PASS (`make check-reset-x`) | signoff_7 |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, under 5 hours | PASS at both levels; 2 h 31 min after a 30 min tile flow run beforehand (signoff_9), 5 h 27 min in one call (signoff_7) | signoff_9, signoff_7 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | signoff_9 |
+| tile setup (SS) and hold, sign-off | 0 | +16.4 ps, +4.9 ps | signoff_9 |
+| tile cells, utilization | estimate 26,000; 52% | 22,958; 49.9% in the locked outline of 89.2 x 89.6 um | signoff_9 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | signoff_9 |
+| top setup (SS) and hold (FF), sign-off | 0 | setup +7.4 ps at `seq_mask[21]`; hold +1.7 ps at `seq_mask[3]` | signoff_9 |
+| top port register skew | 47.15 ps (`clk`), 100 ps (`fab_clk`) | 28.9 ps and 39.8 ps at SS | signoff_9 |
+| top clock slew (TT) | 60 ps | 44.4 ps, 0 of 6,754 clock pins over | signoff_9 |
+| top cells | sign-off's bar 48,000 (32,000 planned) | 17,220, buffers and ties aside; hold buffers: 4,601 at the tree, 93 at global route, 60 in the ECO | signoff_9 |
+| channels between tiles | at most 10 um | 8.05 and 8.09 um | signoff_9 |
+| top outline | at most 195,000 um2 | 426.8 x 453.6 um (193,600 um2) | signoff_9 |
+| static IR drop | tile 1%, top 2% | top 1.31% (VDD), 1.20% (VSS), each macro at 8.33 mW, straps held along their length; tile 0.29% | signoff_9 |
+| flat timing, both levels' netlists and SPEF | 0 | setup +7.6 ps at SS, hold +1.7 ps at FF; across tile edges +225.3 and +8.7 ps; inside the tiles +20.3 and +6.4 ps (`make flat-timing`) | signoff_9 |
+| SLVT share | at most 28% | 2.25% of 398,911 cells (`make check-slvt`) | signoff_9 |
+| clock-gated flops | at least 95% | 99.51% of 81,986 (`make check-gating`) | signoff_9 |
+| standard-cell power at TT, final netlists and SPEF, every pin annotated | | 276.6 mW full load, 14.1 mW idle, 94.7 mW partial load; plane store macros 69.2 mW apart, an estimate on their typical-only view; sign-off's total 405.8 mW | signoff_9 |
+| idle and partial power ratios | at most 15% and 40% | 5.1% and 34.2% (`make power-figures`) | signoff_9 |
+| scan shift through every chain | all chains | tile 4 of 4 and top 18 of 18 on the final databases | signoff_9 |
+| four-state reset simulation | no unknown control output | PASS, with an ERROR set and clear after reset (`make check-reset-x`) | signoff_9 |
+| RTL crossing simulations | | `LINES` capture PASS, ERROR clear crossing PASS (`make check-lines-capture`, `make check-clear-crossing`) | signoff_9, CI |
 
 The bench covers 100% of the tile's lines and branches and 99.5% of the
 top's lines and 99.3% of its branches (sign-off's coverage check, in CI).
 
 Open:
 
-- The mended RTL (commits `a4b9fbf` and `e44eff2`) is signed off at the tile
-  but not at the top: signoff_8's top flow, on the first two mends, was
-  stopped in the ECO's reroute, so neither the top's sign-off nor the project's checks on its final databases have
-  run. Its global route needed 2,418 hold buffers, and the routed top
-  missed setup by 51.4 ps on the `seq_mask` inputs, which carry those
-  buffers. The ECO met both setup and hold with their margins in its own
-  session before its reroute (see `runs/signoff_8.rst`). The third mend
-  changes the top's RTL, so the top is laid out again from synthesis.
-  Listed in `signoff/pending`.
-- No release has been cut from signoff_6 or signoff_7. On signoff_7's
+- No release has been cut from signoff_6, signoff_7 or signoff_9, and
+  `make release` was not run on signoff_9's databases. On signoff_7's
   databases the tile's `signoff run --release` passed (28 checks) and the
   top's was started and stopped unfinished (its DRC alone takes about an
   hour on that host); `make handoff-compare` and `make power-breakdown`
-  were not run on them. `doc/power.rst` gives signoff_7's power figures,
+  were not run on them. On signoff_9's views `make handoff-compare`
+  passed at both levels, and `make power-breakdown` was not run on its
+  databases. `doc/power.rst` gives signoff_7's power figures,
   and `doc/integration.rst` its sign-off, clock and flat figures, with the
   hand-off comparison and the power breakdown of earlier runs.
 - `make signoff` took 5 h 27 min in signoff_7 against the five hours
   allowed (2 h 55 min in signoff_6 with the same flow). Every stage ran 1.6
-  to 2.0 times slower, which points at the host; the run was not repeated.
-  Listed in `signoff/pending`.
+  to 2.0 times slower, which points at the host. signoff_9 took 3 h 1 min
+  from an empty build folder, but in two calls (the tile flow, then `make
+  -j signoff`), so no single call from a clean checkout has been timed on
+  the current commit. Listed in `signoff/pending`.
 - Sign-off feeds the top's M9 straps along their whole length. The plan
   models the chip's feed as several source points under each bump, and no
   bump map is given. `make ir-feed` writes a sign-off configuration that
@@ -114,7 +105,12 @@ Open:
   to global route, with none); signoff_5's kind was closed only in own
   sessions of the pass on its database (run record eco_vt_1), not by
   sign-off. signoff_8, on the mended RTL and so on another netlist, placed
-  differently again, and its global route took 2,418 hold buffers.
+  differently again, and its global route took 2,418 hold buffers;
+  signoff_9, on the third mend, took 93 at global route after 4,601 at the
+  tree.
+- The top's hold margin at the `seq_mask` inputs is thin: +1.7 ps at FF at
+  `seq_mask[3]` in signoff_9 (+3.3 ps in signoff_7), closed by the Vt pass
+  after the ECO's reroute had left -11.6 ps.
 - The Vt pass can only swap cells; where no swap mends a miss it leaves it
   to sign-off. A buffer stage for such misses stopped on DRT-1231 in the
   detailed router and was dropped (eco_vt_1).
@@ -133,9 +129,9 @@ allows no open item. **The released block is not signed off.** Since the
 release, global route buffers every clock pin more than 60 um from its
 driver (commit `aafbfec`), which mended that pin in signoff_5, and a Vt pass
 follows the top's ECO (commit `a242e77`). signoff_5's databases were not
-released, since its top fails sign-off. signoff_6 and signoff_7 signed both
-levels off, and the top's release run on signoff_7's databases did not
-finish (see Open).
+released, since its top fails sign-off. signoff_6, signoff_7 and signoff_9
+signed both levels off, and the top's release run on signoff_7's databases
+did not finish (see Open).
 
 ## Build and test
 
@@ -168,12 +164,15 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply fail it), synthesizes the top, runs `signoff run
 --early` on the placed tile and on the top's netlist, holds the placed tile to
 its floorplan and scan targets (`scripts/check_floorplan.tcl`, also shown to
-fail on a bad table) and checks that the reset synchronizers reach logic only
-through a plain flop (`scripts/check_reset_sync.py`, with its bad case). On a
+fail on a bad table), checks that the reset synchronizers reach logic only
+through a plain flop (`scripts/check_reset_sync.py`, with its bad case), and
+runs the three RTL simulations of the project's checks (four-state reset,
+`LINES` capture, ERROR clear crossing) with their bad inputs. On a
 clean clone of `a242e77` it passed in 19.3 minutes at 6 threads, beside the
 top's sign-off (9 threads), on a newly laid machine (commit `3197332`) in
 18 minutes, and on a clean clone of `8146c2f` in 30 minutes at 4 threads,
-beside the top's flow (10 threads). The top's own floorplan check (`make top-check`, 68 targets)
+beside the top's flow (10 threads); on a clean clone of `ec34b5e` it
+passed in 21 minutes at 4 threads, beside the top's flow. The top's own floorplan check (`make top-check`, 68 targets)
 reads the placed top by default, and placing the top takes longer than CI
 allows, so `make signoff` runs it on the final top
 (`TOP_CHECK_DB=build/rdu_top/7_eco.odb`) and CI does not run it.
@@ -187,7 +186,7 @@ threshold-voltage swaps, `flow/top/eco_vt.tcl`, that moves no wire), signs off e
 hand-off views and runs the project's checks on the final databases:
 clock-gated and SLVT shares, utilization and channels, the top's floorplan
 targets, the four-state reset simulation, the `LINES` capture simulation
-through compute resets, the reset synchronizer check, flat
+through compute resets, the ERROR clear simulation through fabric resets, the reset synchronizer check, flat
 timing, clock tree figures, the scan shift simulations of both levels and the
 power figures. Its stages run in two lanes with fixed thread counts: the
 tile's flow (8 threads), then the tile's sign-off (5) beside the top's flow
@@ -228,9 +227,9 @@ the final extraction, and the SDC by level and mode. `make handoff-compare`
 holds the worst setup and hold slack of each group of ports, read through
 each Liberty view, against that of its netlist with SPEF, within 5 ps. Release 1.0's views were built by the handoff stage of signoff_2, and
 `make handoff-compare` passed on them at both levels (at most 4.7 ps
-apart). The views were last built by the handoff stage of signoff_7; `make
-handoff-compare` was not run on them (on signoff_5's it passed at both
-levels, at most 3.5 ps apart). The views are written by `write_timing_model` and then corrected in the
+apart). The views were last built by the handoff stage of signoff_9, and `make
+handoff-compare` passed on them at both levels (at a single port the
+top's view differs by up to 12.0 ps, at `plane_tdata[34]`, setup at SS). The views are written by `write_timing_model` and then corrected in the
 same session, since the model leaves the derates out of the input checks and
 writes only the late clock-to-output arc.
 

@@ -22,7 +22,7 @@ help:
 	@echo "tile flow:  tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-final tile-gds tile-eco tile-eco-gds"
 	@echo "top flow:   tile-views top-synth top-floorplan top-global-place top-place top-cts top-groute top-route top-final top-gds top-eco top-eco-gds"
 	@echo "checks:     checks checks-bad signoff-checks check-gating check-slvt check-utilization check-reset-x check-reset-sync"
-	@echo "            check-lines-capture check-scan-tile check-scan-top flat-timing clock-tree-figures power-figures power-breakdown top-check tile-check"
+	@echo "            check-lines-capture check-clear-crossing check-scan-tie check-scan-tile check-scan-top flat-timing clock-tree-figures power-figures power-breakdown top-check tile-check"
 	@echo "            each check has a -bad twin that must fail"
 	@echo "hand-off:   handoff handoff-compare flag-pin-table ir-feed"
 	@echo "sign-off:   ci signoff release"

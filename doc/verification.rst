@@ -134,9 +134,9 @@ of cells, the tile's utilization and the channel widths, a four-state reset
 simulation of the RTL in Icarus (no control output unknown after reset, and
 an ``ERROR`` bit set and cleared after it),
 ``LINES`` reads through compute resets and ``ERROR`` clears through fabric
-resets (both below), and a scan shift simulation through the four chains of
-the placed tile. They read what is in the build and build nothing. The three
-RTL simulations also run in CI.
+resets (both below), ``scan_out`` of the RTL held at 0 (below), and a scan
+shift simulation through the four chains of the placed tile. They read what
+is in the build and build nothing. The four RTL simulations also run in CI.
 
 ``check-lines-capture`` holds the RTL to the rule that a ``LINES`` read never
 returns a count that the counter did not hold. A two-state simulation changes
@@ -205,6 +205,31 @@ Phases at which the held clear is acknowledged before that edge, other clock
 periods, other masks and a compute reset during the sequence are not run, and
 the two-state simulation shows the change that would cause metastability, not
 the metastability itself.
+
+``check-scan-tie`` holds the RTL to the rule of the interface specification
+(Clocks and resets) that ``scan_out`` is 0 until the chains are stitched in
+the layout. The RTL ties each tile's ``scan_out`` and the fabric chains'
+``scan_out[17:16]`` to 0, and the flow puts the ends of the chains in their
+place. The testbench (``tests/sim/rdu_scan_tie_tb.sv``, four-state, in
+Icarus) samples all 18 bits at every falling edge of ``clk`` and ``fab_clk``:
+through power-up with both resets low, 300 ``clk`` cycles after their
+release, a reserved command (which must set ``seq_error``), ``rst_n`` low
+alone, ``fab_rst_n`` low alone and 300 more cycles, with ``scan_en`` and
+``scan_in`` drawn anew at every ``clk`` cycle; 993 samples in all. A bit that
+is not 0, X and Z included, fails it. Its two bad inputs, in
+``tests/cases/check_scan_tie``, tie each tile's ``scan_out`` high (the top's
+``scan_out[15:0]`` read 1) and tie the fabric chains' ``scan_out[17:16]``
+high, and the check fails on each in all 993 samples. It takes about 12 s a
+run.
+
+The bench does not check ``scan_out``, since sign-off's gate simulation runs
+the bench on the final netlist too, where each bit is the last flop of a
+stitched chain and follows that flop's functional data. In the layout the
+stitch removes the tie's net and its cells whatever level it holds
+(``release_scan_output`` in ``flow/scan_stitch.tcl``), so a tie at the wrong
+level does not reach the hardened tile or top. That is read from the script;
+the flow has not been run with such a tie. ``check-scan-tile`` and
+``check-scan-top`` (below) test the stitched chains.
 
 Four more read both levels' final netlists or databases. ``make signoff``
 runs them on the final ones beside the top's sign-off:

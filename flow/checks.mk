@@ -19,12 +19,12 @@ SCAN_TILE_CHAINS ?= $(BUILD)/rdu_tile/scan_chains.txt
 
 .PHONY: checks checks-bad check-gating check-gating-bad check-slvt check-slvt-bad check-utilization \
   check-utilization-bad check-reset-x check-reset-x-bad check-lines-capture check-lines-capture-bad \
-  check-clear-crossing check-clear-crossing-bad check-scan-tile check-scan-tile-bad
+  check-clear-crossing check-clear-crossing-bad check-scan-tie check-scan-tie-bad check-scan-tile check-scan-tile-bad
 
 checks: check-gating check-slvt check-utilization check-reset-x check-lines-capture check-clear-crossing \
-  check-scan-tile
+  check-scan-tie check-scan-tile
 checks-bad: check-gating-bad check-slvt-bad check-utilization-bad check-reset-x-bad check-lines-capture-bad \
-  check-clear-crossing-bad check-scan-tile-bad
+  check-clear-crossing-bad check-scan-tie-bad check-scan-tile-bad
 
 # Clock-gated share of flops
 check-gating:
@@ -146,6 +146,28 @@ check-clear-crossing-bad:
 	grep -q '^fab_clear_mask ' $(CHECKS_DIR)/clear_crossing_bad.log
 	grep -q '^clear-crossing check: FAIL ([0-9]*)$$' $(CHECKS_DIR)/clear_crossing_bad.log
 	@echo "the clear crossing check fails on the RTL whose fabric reset clears the mask at once, as it must"
+
+# scan_out of the top's RTL at 0 in every cycle, as the chains are stitched
+# only in the layout
+check-scan-tie:
+	scripts/check_scan_tie.sh $(CHECKS_DIR)/scan_tie
+
+# The tile's scan_out tied high, and the fabric chains' scan_out tied high,
+# must each fail on the bits that they drive.
+check-scan-tie-bad:
+	@mkdir -p $(CHECKS_DIR)
+	scripts/check_scan_tie.sh $(CHECKS_DIR)/scan_tie_bad_tile tests/cases/check_scan_tie/tile_scan_out_high.patch \
+	  > $(CHECKS_DIR)/scan_tie_bad_tile.log; test $$? -eq 1
+	cat $(CHECKS_DIR)/scan_tie_bad_tile.log
+	grep -q '^scan_out 001111111111111111 at ' $(CHECKS_DIR)/scan_tie_bad_tile.log
+	grep -q '^scan-tie check: FAIL ([0-9]*)$$' $(CHECKS_DIR)/scan_tie_bad_tile.log
+	@echo "the scan tie check fails on the tile whose scan_out is tied high, as it must"
+	scripts/check_scan_tie.sh $(CHECKS_DIR)/scan_tie_bad_fabric tests/cases/check_scan_tie/fabric_scan_out_high.patch \
+	  > $(CHECKS_DIR)/scan_tie_bad_fabric.log; test $$? -eq 1
+	cat $(CHECKS_DIR)/scan_tie_bad_fabric.log
+	grep -q '^scan_out 110000000000000000 at ' $(CHECKS_DIR)/scan_tie_bad_fabric.log
+	grep -q '^scan-tie check: FAIL ([0-9]*)$$' $(CHECKS_DIR)/scan_tie_bad_fabric.log
+	@echo "the scan tie check fails on the top whose fabric chains' scan_out is tied high, as it must"
 
 # Scan shift through the tile's chains
 check-scan-tile:

@@ -7,7 +7,7 @@ CI_OUT := $(BUILD)/signoff
 
 ci: ci-function ci-tile top-synth ci-early tile-check tile-check-bad check-reset-sync check-reset-sync-bad \
   check-reset-x check-reset-x-bad check-lines-capture check-lines-capture-bad check-clear-crossing \
-  check-clear-crossing-bad
+  check-clear-crossing-bad check-scan-tie check-scan-tie-bad
 
 ci-function:
 	signoff run signoff/rdu_tile.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci_tile_function

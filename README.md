@@ -64,6 +64,7 @@ Figures come from signoff_9 unless the table names another run. Release 1.0
 | scan shift through every chain | all chains | tile 4 of 4 and top 18 of 18 on the final databases | signoff_9 |
 | four-state reset simulation | no unknown control output | PASS, with an ERROR set and clear after reset (`make check-reset-x`) | signoff_9 |
 | RTL crossing simulations | | `LINES` capture PASS, ERROR clear crossing PASS (`make check-lines-capture`, `make check-clear-crossing`) | signoff_9, CI |
+| `scan_out` of the RTL before stitching | 0 in every cycle (interface specification) | PASS, 993 samples at both clocks' edges (`make check-scan-tie`); fails on each of its two bad inputs | `make check-scan-tie`, CI |
 
 The bench covers 100% of the tile's lines and branches and 99.5% of the
 top's lines and 99.3% of its branches (sign-off's coverage check, in CI).
@@ -166,8 +167,9 @@ an unconnected supply fail it), synthesizes the top, runs `signoff run
 its floorplan and scan targets (`scripts/check_floorplan.tcl`, also shown to
 fail on a bad table), checks that the reset synchronizers reach logic only
 through a plain flop (`scripts/check_reset_sync.py`, with its bad case), and
-runs the three RTL simulations of the project's checks (four-state reset,
-`LINES` capture, ERROR clear crossing) with their bad inputs. On a
+runs the four RTL simulations of the project's checks (four-state reset,
+`LINES` capture, ERROR clear crossing, `scan_out` held at 0) with their bad
+inputs. On a
 clean clone of `a242e77` it passed in 19.3 minutes at 6 threads, beside the
 top's sign-off (9 threads), on a newly laid machine (commit `3197332`) in
 18 minutes, and on a clean clone of `8146c2f` in 30 minutes at 4 threads,
@@ -186,7 +188,8 @@ threshold-voltage swaps, `flow/top/eco_vt.tcl`, that moves no wire), signs off e
 hand-off views and runs the project's checks on the final databases:
 clock-gated and SLVT shares, utilization and channels, the top's floorplan
 targets, the four-state reset simulation, the `LINES` capture simulation
-through compute resets, the ERROR clear simulation through fabric resets, the reset synchronizer check, flat
+through compute resets, the ERROR clear simulation through fabric resets,
+the RTL `scan_out` simulation, the reset synchronizer check, flat
 timing, clock tree figures, the scan shift simulations of both levels and the
 power figures. Its stages run in two lanes with fixed thread counts: the
 tile's flow (8 threads), then the tile's sign-off (5) beside the top's flow

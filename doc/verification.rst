@@ -227,8 +227,14 @@ the bench on the final netlist too, where each bit is the last flop of a
 stitched chain and follows that flop's functional data. In the layout the
 stitch removes the tie's net and its cells whatever level it holds
 (``release_scan_output`` in ``flow/scan_stitch.tcl``), so a tie at the wrong
-level does not reach the hardened tile or top. That is read from the script;
-the flow has not been run with such a tie. ``check-scan-tile`` and
+level does not reach the hardened tile or top. The tile was taken through
+placement at commit ``b8efce8`` with the first bad input applied (6
+threads): its synthesized netlist drives ``scan_out[3:0]`` from a
+``TIEHIx1`` cell through four buffers, and in the placed database each
+``scan_out`` bit is driven, through its output buffer, by the last flop of
+its chain, and no tie cell is left, as in CI's placed tile at the same
+commit without the fault. Placement moved, so the chains' order differs in
+places. The top's fabric chains were not run with the fault. ``check-scan-tile`` and
 ``check-scan-top`` (below) test the stitched chains.
 
 Four more read both levels' final netlists or databases. ``make signoff``

@@ -174,7 +174,8 @@ clean clone of `a242e77` it passed in 19.3 minutes at 6 threads, beside the
 top's sign-off (9 threads), on a newly laid machine (commit `3197332`) in
 18 minutes, and on a clean clone of `8146c2f` in 30 minutes at 4 threads,
 beside the top's flow (10 threads); on a clean clone of `ec34b5e` it
-passed in 21 minutes at 4 threads, beside the top's flow. The top's own floorplan check (`make top-check`, 68 targets)
+passed in 21 minutes at 4 threads, beside the top's flow, and on a clean
+clone of `b8efce8` in 17 minutes at 8 threads. The top's own floorplan check (`make top-check`, 68 targets)
 reads the placed top by default, and placing the top takes longer than CI
 allows, so `make signoff` runs it on the final top
 (`TOP_CHECK_DB=build/rdu_top/7_eco.odb`) and CI does not run it.
